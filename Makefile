@@ -111,7 +111,7 @@ ci_model:
 	$(PYTHON) model/gen_cases.py --check
 
 ci_bench:
-	signoff run signoff/blaj_bsa.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
+	signoff run signoff/blaj_bsa.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_bench
 
 ci_flow: global_place
 	signoff run signoff/blaj_bsa.toml --early $(BUILD)/global_place.odb --out build/signoff/ci_early

@@ -502,3 +502,19 @@ both ports of ``u_acc``. ``bsa_out`` drives the ``m_axis_*`` ports and
 (``core_enable`` through a synchronizer, the fields as held data), and
 ``core_busy``, ``core_cfg_error``, ``core_stream_error`` and the core's reset
 state into the ``pclk`` domain, each through its own synchronizer.
+
+RTL freeze
+----------
+
+The RTL is frozen at its state of commit 60dc264, which is the RTL that the
+synthesized netlist, the layout and every figure of the back end come from.
+From the freeze on:
+
+- a change to ``rtl/`` needs a reason from a sign-off report, a row of the
+  design review or a failing test, named in the commit message and in the
+  design review table;
+- the bench's line and branch coverage is part of the landing checks
+  (``signoff run --only ...,coverage,...`` in ``make ci``), at 90% of the
+  lines and of the branches or more;
+- the synthesized netlist and the layout are rebuilt from the changed RTL,
+  and every figure in the run records is taken again.
