@@ -89,3 +89,8 @@ xcheck:
 	@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $(SIM_MODELS)/icg.v \
 	  || $(call check_failed,xcheck,no clock-gate model)
 	scripts/xcheck.sh $(CHECKS) $(SIM_MODELS)
+
+# Each check, the floorplan and model checks too, made to fail on a bad input
+.PHONY: negative_checks
+negative_checks:
+	scripts/negative_checks.sh
