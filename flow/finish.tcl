@@ -12,8 +12,13 @@ read_db [file join $stage_dir eco.odb]
 set block [ord::get_db_block]
 
 # Every row is filled and the taps stay. Only plain fillers go in: decaps
-# beside routed wires can break their spacing.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# beside routed wires can break their spacing. The placer fills beside each
+# cell with its own flavour, so that the implant layers stay continuous.
+set fillers {}
+foreach flavor $vt_flavors {
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
@@ -33,8 +38,10 @@ write_verilog -remove_cells $physical [file join $stage_dir final.v]
 
 # Parasitics, after the database and the DEF are written, because
 # extraction drops the router's patches. The platform's RC file gives the
-# via resistances, which the rules lack. The kit has one set of rules, so
-# the slow, fast and typical files are one extraction.
+# via resistances, which the rules lack, in the units of the Liberty read
+# before it. The kit has one set of rules, so the slow, fast and typical
+# files are one extraction.
+read_timing_views SS
 source [file join $platform_dir setRC.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
@@ -43,7 +50,8 @@ foreach corner {ff tt} {
   file copy -force [file join $stage_dir final_ss.spef] [file join $stage_dir final_$corner.spef]
 }
 
-# GDS, streamed from the DEF by KLayout with the cells' and macros' layout.
+# GDS, streamed from the DEF by KLayout with the cells' and macros' layout and
+# the layer map of the platform's technology file.
 # The technology file names its LEF files relative to the DEF's folder, or
 # the stream loses its signal vias with warnings only.
 set lef_files [list [file join $platform_dir lef asap7_tech_1x_201209.lef]]

@@ -83,6 +83,13 @@ if {[info exists ::env(GLOBAL_ONLY)]} {
   exit
 }
 
+# Detailed routing starts only with timing nearly met: within 50 ps of setup
+# at SS and 20 ps of hold, which the ECO can still close.
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < -50 || [sta::time_sta_ui [sta::worst_slack_cmd min]] < -20} {
+  puts "timing at global route is too far off for detailed routing"
+  exit 1
+}
+
 # detailed routing
 detailed_route -output_drc [file join $stage_dir route_drc.rpt] \
   -droute_end_iter 64 -verbose 1
