@@ -20,7 +20,20 @@ foreach flavor $vt_flavors {
 }
 filler_placement $fillers
 check_placement -verbose
+
+# global_connect passes over dont-touch cells, which are the clock tree's
+# buffers, so they are freed while it runs.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 
 write_db [file join $stage_dir final.odb]
 write_def [file join $stage_dir final.def]
