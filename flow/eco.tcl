@@ -189,13 +189,15 @@ repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
-# Only new and resized cells move: the rest are locked while the placer
-# legalizes, and placed again after it.
+# Only new, resized and moved cells move: the rest are locked while the
+# placer legalizes, and placed again after it. The split clock buffers were
+# moved off the site grid, so they must stay free.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [lindex [dict get $before $name] 1] eq [$inst getLocation]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -18,6 +18,7 @@ set view $::env(VIEW)
 if {$view eq "lef"} {
   read_db [file join $stage_dir final.odb]
   write_abstract_lef -bloat_occupied_layers [file join $views_dir blaj_bsa.lef]
+  file copy -force [file join $stage_dir final.gds] [file join $views_dir blaj_bsa.gds]
   file copy -force [file join $stage_dir final.v] [file join $views_dir blaj_bsa.v]
   foreach corner {ss ff tt} {
     file copy -force [file join $stage_dir final_$corner.spef] [file join $views_dir blaj_bsa_$corner.spef]
