@@ -6,3 +6,6 @@ placement_3,341f504,detailed placement,0.0417,0.000,,,,9216.7,65789
 cts_first,(RTL of 00:42),clock trees,-0.2804,-365.859,0.0093,,,,
 cts_balanced,(RTL of 00:42),clock trees,0.0099,0.000,0.0096,,,,
 global_route,(RTL of 00:42),global route,0.0056,0.000,0.0098,0,,,71879
+route_1,341f504,detailed route,-0.0058,-0.006,0.0026,0,0,,
+signoff_routed,fb637f1,sign-off of the finished routed copy,-0.005849,,0.002635,,0,9874.5,
+eco_3,0eb6969,ECO,,,,,DRT-1231,,
