@@ -16,24 +16,28 @@ views: $(VIEWS)/blaj_bsa.lef $(VIEWS)/blaj_bsa_ss.lib $(VIEWS)/blaj_bsa_ff.lib
 
 # clock trees, with setup and hold repair at both corners
 $(BUILD)/.cts.stamp: $(BUILD)/placed.odb FORCE
-	$(call content_stamp,$(BUILD)/placed.odb flow/cts.tcl $(BACKEND_COMMON))
+	$(call content_stamp,$(BUILD)/placed.odb flow/cts.tcl flow/hold.tcl $(BACKEND_COMMON))
 
 $(BUILD)/cts.odb: $(BUILD)/.cts.stamp
 	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
 
 # global and detailed routing
 $(BUILD)/.route.stamp: $(BUILD)/cts.odb FORCE
-	$(call content_stamp,$(BUILD)/cts.odb flow/route.tcl $(BACKEND_COMMON))
+	$(call content_stamp,$(BUILD)/cts.odb flow/route.tcl flow/clock_leaves.tcl flow/hold.tcl $(BACKEND_COMMON))
+
+# Detailed routing is most of the run, so it takes twelve threads; the
+# count is fixed, so that a run repeats.
+ROUTE_THREADS := 12
 
 $(BUILD)/routed.odb: $(BUILD)/.route.stamp
-	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
+	$(call run_stage,route,THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(ROUTE_THREADS) -exit flow/route.tcl)
 
 # timing ECO on extracted parasitics
 $(BUILD)/.eco.stamp: $(BUILD)/routed.odb FORCE
-	$(call content_stamp,$(BUILD)/routed.odb flow/eco.tcl $(BACKEND_COMMON))
+	$(call content_stamp,$(BUILD)/routed.odb flow/eco.tcl flow/clock_leaves.tcl flow/hold.tcl $(BACKEND_COMMON))
 
 $(BUILD)/eco.odb: $(BUILD)/.eco.stamp
-	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco,THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl)
 
 # fill, final database, netlist, DEF, parasitics and GDS
 $(BUILD)/.finish.stamp: $(BUILD)/eco.odb FORCE

@@ -168,6 +168,44 @@ foreach iterm $macro_clocks {
 }
 puts "macro clock pins set aside: [llength $macro_clocks]"
 
+# The registers that no clock gate drives hang on a branch of their own from
+# the root. Their leaf nets are the tree's, so they need about 200 ps more
+# delay than the registers behind a gate. On the shared tree that delay went
+# in as a chain for each leaf, 620 buffers in all that run at idle too, and
+# gave 1.55 of the 3.35 mW of idle cell power on the routed database of
+# 341f504. On a branch of its own, the balance below puts the delay that all
+# of them need in once, after the branch's buffer.
+set clk_net [[$block findBTerm clk] getNet]
+set plain {}
+set sum_x 0
+set sum_y 0
+foreach iterm [$clk_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  lappend plain $iterm
+  lassign [$iterm getAvgXY] found x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set branch [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] clkbuf_plain]
+set branch_net [odb::dbNet_create $block clk_plain]
+$branch_net setSigType CLOCK
+[$branch findITerm A] connect $clk_net
+[$branch findITerm Y] connect $branch_net
+foreach iterm $plain {
+  $iterm disconnect
+  $iterm connect $branch_net
+}
+$branch setLocation [expr {$sum_x / [llength $plain]}] [expr {$sum_y / [llength $plain]}]
+$branch setPlacementStatus PLACED
+detailed_placement
+puts "registers on a branch of their own: [llength $plain]"
+
 # trees for clk and pclk
 # The tree is built to the clock gates' inputs as to registers, and the
 # subtrees behind the gates are balanced below with measured arrivals; the
@@ -333,48 +371,47 @@ proc allocate {net supplied} {
   }
 }
 
-# Every group is delayed to the latest group's mean. The first pass counts
-# 45 ps a stage, which undershoots, and rounds down. Two more passes add
-# what each group still misses, at 30 ps a stage and then at the delay that
-# the second pass measured.
+# Every group is delayed to the latest group's mean. Each of three passes
+# measures what every group still misses and allocates it as above, so that
+# delay which all groups under a net need is shared there: the first counts
+# 30 ps a stage and rounds down, the next ones count the delay that the
+# stages added so far gave on average, and round to the nearest.
 set groups [concat {*}[dict values $net_groups]]
 estimate_parasitics -placement
 set arrivals [register_arrivals]
 set before [lmap group $groups {mean_arrival $group $arrivals}]
 set target [tcl::mathfunc::max {*}$before]
-set stage_delay 45.0
-set needs [dict create]
-foreach group $groups mean $before {
-  dict set needs $group [expr {int(($target - $mean) / $stage_delay)}]
-}
-set delay_stages 0
-allocate [[$block findBTerm clk] getNet] 0
-set added $delay_stages
+set start $before
+set total_needs [dict create]
 set stage_delay 30.0
-puts [format "clock balance: target %.1f ps at SS, %d delay stages" $target $delay_stages]
-
-for {set pass 1} {$pass < 3} {incr pass} {
-  estimate_parasitics -placement
-  set arrivals [register_arrivals]
-  set after [lmap group $groups {mean_arrival $group $arrivals}]
-  if {$pass > 1 && $added} {
+set delay_stages 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  if {$pass > 0} {
+    estimate_parasitics -placement
+    set arrivals [register_arrivals]
+    set before [lmap group $groups {mean_arrival $group $arrivals}]
     set gained 0.0
-    foreach old $before new $after {
+    foreach old $start new $before {
       set gained [expr {$gained + $new - $old}]
     }
-    set stage_delay [expr {max(15.0, $gained / $added)}]
-  }
-  set added 0
-  foreach group $groups mean $after {
-    set count [expr {int(round(($target - $mean) / $stage_delay))}]
-    if {$count > 0} {
-      insert_delay pins $group $count
-      incr added $count
+    set stage_count 0
+    foreach group $groups {
+      incr stage_count [dict get $total_needs $group]
+    }
+    if {$stage_count} {
+      set stage_delay [expr {max(15.0, $gained / $stage_count)}]
     }
   }
-  set before $after
-  incr delay_stages $added
-  puts [format "clock balance: %.1f ps a stage, %d more stages" $stage_delay $added]
+  set needs [dict create]
+  foreach group $groups mean $before {
+    set count [expr {($target - $mean) / $stage_delay}]
+    dict set needs $group [expr {$pass == 0 ? int($count) : int(round($count))}]
+    dict incr total_needs $group [dict get $needs $group]
+  }
+  set stages_before $delay_stages
+  allocate [[$block findBTerm clk] getNet] 0
+  puts [format "clock balance, pass %d: target %.1f ps at SS, %.1f ps a stage, %d stages" \
+    $pass $target $stage_delay [expr {$delay_stages - $stages_before}]]
 }
 
 estimate_parasitics -placement
@@ -388,7 +425,20 @@ puts [format "clock balance: group means %.1f to %.1f ps at SS, median %.1f" [li
 # delay chain. The macro is then clocked ahead of the registers by about the
 # depth of a gated subtree, which its 50 ps hold needs and its read paths
 # can use. The buffer keeps the pin's 25 fF off the leaf net, whose other
-# loads are balanced already.
+# loads are balanced already. The branch of the plain registers carries
+# their whole delay, so its nets are left out: a macro hung there was clocked
+# 120 ps after the registers, and hold repair at its inputs took 1,500 more
+# buffers.
+set plain_nets [dict create]
+set queue [list $branch_net]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  dict set plain_nets $net 1
+  if {[dict exists $children $net]} {
+    lappend queue {*}[dict get $children $net]
+  }
+}
 set macro_pins [dict create]
 foreach iterm $macro_clocks {
   dict lappend macro_pins [$iterm getInst] $iterm
@@ -399,7 +449,8 @@ dict for {macro pins} $macro_pins {
   set best ""
   set best_distance 0
   foreach net $tree_nets {
-    if {![llength [dict get $net_groups $net]] || [$net getFirstOutput] eq "NULL"} {
+    if {[dict exists $plain_nets $net] || ![llength [dict get $net_groups $net]]
+        || [$net getFirstOutput] eq "NULL"} {
       continue
     }
     lassign [[$net getFirstOutput] getAvgXY] found x y
@@ -440,9 +491,12 @@ foreach cell [get_cells -hierarchical *] {
 }
 
 # setup, then hold, at both corners
+source [file join [file dirname [info script]] hold.tcl]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_hold_passes 10
 detailed_placement
+estimate_parasitics -placement
+hold_endpoint_buffers 10 {} {detailed_placement; estimate_parasitics -placement}
 check_placement -verbose
 estimate_parasitics -placement
 

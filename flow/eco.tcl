@@ -65,7 +65,34 @@ set report_file [file join $stage_dir eco.rpt]
 set report [open $report_file w]
 extract [file join $stage_dir routed.odb] [file join $stage_dir eco_routed.spef]
 report_timing_line $report "routed"
+
+# What the routed database misses, on its extracted parasitics: setup at SS,
+# hold at FF, slew and capacitance limits, and register clock-pin slew over
+# 50 ps at SS (sign-off allows 60 ps at TT, which reads 1.05 to 1.1 times
+# less than SS).
+proc clock_pin_misses {} {
+  set over 0
+  foreach pin [all_registers -clock_pins] {
+    if {![[[sta::sta_to_db_pin $pin] getInst] isBlock]
+        && max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 50.0} {
+      incr over
+    }
+  }
+  return $over
+}
+set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
+set hold_miss [expr {[sta::worst_slack_cmd min] < 0}]
+set electrical_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+set clock_miss [clock_pin_misses]
+puts $report "misses: setup $setup_miss, hold $hold_miss, slew or capacitance $electrical_miss, clock pins over 50 ps $clock_miss"
 close $report
+
+# A routed database that misses nothing goes on unchanged.
+if {!$setup_miss && !$hold_miss && !$electrical_miss && !$clock_miss} {
+  puts "nothing to repair: the routed database goes on unchanged"
+  write_db [file join $stage_dir eco.odb]
+  exit
+}
 
 # Cells and connections before the repair, to find what it touched.
 set before [dict create]
@@ -88,110 +115,30 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
 # repair on extracted parasitics
 global_route -start_incremental
 
-# Clock leaf nets whose registers see slow edges are split. Sign-off allows
-# 60 ps of clock-pin slew at TT, about 1.05 to 1.1 times less than at SS on
-# these wire-bound nets. A leaf net whose slowest pin passes 50 ps at SS has
-# its sinks cut into groups along the longer side of their box, one group a
-# 45 ps share of that slew; the first group keeps the buffer, each other one
-# gets a copy of it, fed from the same net, and each buffer goes to the centre
-# of its group. The copies sit at the same depth of the tree, so the groups'
-# arrivals stay near their old ones, a little earlier for the shorter wires;
-# hold repair below sees them.
-proc pin_slew {pin} {
-  expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+# Clock pins over 50 ps at SS (sign-off allows 60 ps at TT, about 1.05 to
+# 1.1 times less than SS on these wire-bound nets): the leaves are placed
+# again as before routing (clock_leaves.tcl), with tighter bounds, each
+# buffer within 5 um of the centre of its registers and a leaf that spans
+# over 30 um cut into groups of 20 um. Hold repair below sees the change.
+if {$clock_miss} {
+  source [file join $flow_dir clock_leaves.tcl]
+  place_clock_leaves $block 5.0 30.0 20.0
 }
-set split_nets 0
-set split_buffers 0
-foreach net [$block getNets] {
-  set driver NULL
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
-      lappend sinks $iterm
-    }
-  }
-  if {$driver eq "NULL" || [llength $sinks] < 4} {
-    continue
-  }
-  set buffer [$driver getInst]
-  if {![regexp {^clkbuf} [$buffer getName]] || [[$buffer getMaster] getName] ne "BUFx12_ASAP7_75t_R"} {
-    continue
-  }
-  set worst 0.0
-  set flops 1
-  foreach iterm $sinks {
-    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] ne "CLK"} {
-      set flops 0
-    }
-    set sink_pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set worst [expr {max($worst, [pin_slew $sink_pin])}]
-  }
-  if {!$flops || $worst <= 50.0} {
-    continue
-  }
-  set groups [expr {int(ceil($worst / 45.0))}]
-  set points {}
-  set xs {}
-  set ys {}
-  foreach iterm $sinks {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend points [list $x $y $iterm]
-    lappend xs $x
-    lappend ys $y
-  }
-  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$dx >= $dy ? 0 : 1}]
-  set points [lsort -integer -index $axis $points]
-  set size [expr {int(ceil([llength $points] / double($groups)))}]
-  set input_net [[$buffer findITerm A] getNet]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $points [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    if {[llength $members] == 0} {
-      continue
-    }
-    set sx 0
-    set sy 0
-    foreach member $members {
-      incr sx [lindex $member 0]
-      incr sy [lindex $member 1]
-    }
-    set cx [expr {$sx / [llength $members]}]
-    set cy [expr {$sy / [llength $members]}]
-    if {$group == 0} {
-      $buffer setLocation $cx $cy
-      $buffer setPlacementStatus PLACED
-      continue
-    }
-    set name "clkbuf_split_${split_buffers}"
-    set copy [odb::dbInst_create $block [$buffer getMaster] $name]
-    set copy_net [odb::dbNet_create $block "${name}_net"]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect $input_net
-    [$copy findITerm Y] connect $copy_net
-    foreach member $members {
-      set iterm [lindex $member 2]
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    $copy setLocation $cx $cy
-    $copy setPlacementStatus PLACED
-    incr split_buffers
-  }
-  incr split_nets
-  puts "clock net [$net getName]: worst pin slew [format %.1f $worst] ps at SS, [llength $sinks] sinks in $groups groups"
-}
-puts "clock leaf nets split: $split_nets, buffers added: $split_buffers"
 
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+if {$electrical_miss} {
+  repair_design
+}
+if {$setup_miss} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+}
+if {$hold_miss || $clock_miss} {
+  source [file join $flow_dir hold.tcl]
+  repair_hold_passes 5
+}
 
 # Only new, resized and moved cells move: the rest are locked while the
-# placer legalizes, and placed again after it. The split clock buffers were
-# moved off the site grid, so they must stay free.
+# placer legalizes, and placed again after it. Moved clock buffers are off
+# the site grid, so they must stay free.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -247,7 +194,32 @@ foreach net_name [dict keys $touched] {
 puts "nets to route again: $rerouted of [dict size $touched] touched, [dict size $before] cells removed"
 global_route -end_incremental -congestion_report_file [file join $stage_dir eco_congestion.rpt]
 
-detailed_route -output_drc [file join $stage_dir eco_drc.rpt] -droute_end_iter 64 -verbose 1
+# A pin that the router finds without an access point stops it (DRT-1231),
+# also on a net that was not touched. That net, and every net of the pin's
+# cell, then loses its wires too, and the router runs again, at most three
+# times.
+set attempts 0
+while {[catch {detailed_route -output_drc [file join $stage_dir eco_drc.rpt] -droute_end_iter 64 -verbose 1} message]} {
+  incr attempts
+  if {$attempts > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    puts "detailed routing failed: $message"
+    exit 1
+  }
+  set pin_name [string map {\\ {}} $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+  if {$inst eq "NULL"} {
+    puts "detailed routing failed, and the cell of $pin_name is not found: $message"
+    exit 1
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "detailed routing stopped on $pin_name without access point; the nets of [$inst getName] lose their wires and the router runs again"
+}
 write_db [file join $stage_dir eco.odb]
 
 # timing after the ECO, extracted again

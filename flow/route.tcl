@@ -26,6 +26,13 @@ read_sdc [file join $root_dir constraints func.sdc]
 set_routing_estimates
 set_dont_use $dont_use_cells
 
+# Leaf buffers of the trees go to their registers before the nets are
+# routed (clock_leaves.tcl gives the reason and the measures).
+source [file join [file dirname [info script]] clock_leaves.tcl]
+source [file join [file dirname [info script]] hold.tcl]
+place_clock_leaves $block 10.0 50.0 40.0
+detailed_placement
+
 # Signals on M2 to M7 and clocks on M4 to M7, as set_routing_estimates has
 # them. M2 and M3 carry the pin access of dense rows, so they give up more
 # of their tracks than the upper layers.
@@ -54,29 +61,66 @@ foreach corner {ss ff} {
 }
 close $report
 
-# Repair at global route only where it is needed, then route the changed
-# nets again.
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin 10 -verbose
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion_report
-  estimate_parasitics -global_routing
-  set report [open $report_file a]
-  foreach corner {ss ff} {
-    set scene [sta::find_scene $corner]
-    puts $report [format "after repair, %s: worst setup slack %.1f ps, setup TNS %.1f ps, worst hold slack %.1f ps" $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+# Worst clock-pin slew of the registers at SS, and the pins over 50 ps:
+# sign-off allows 60 ps at TT, which reads 1.05 to 1.1 times less than SS.
+proc clock_pin_slews {} {
+  set worst 0.0
+  set over 0
+  foreach pin [all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} {
+      continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > 50.0} {
+      incr over
+    }
   }
-  close $report
+  return [format "worst register clock-pin slew %.1f ps at SS, %d pins over 50 ps" $worst $over]
 }
+set report [open $report_file a]
+puts $report "before repair: [clock_pin_slews]"
+close $report
+
+# Repair on global-route parasitics: slew and capacitance with a fifth in
+# hand, since the routed database of 341f504 read 2,475 slew misses at SS
+# where its global routes read 1,334; setup with 20 ps and hold with 12 ps in
+# hand, since that database lost 11 ps of setup and 5 ps of hold from global
+# to detailed routing (hold.tcl tells how hold is repaired). Then the changed
+# nets are routed again.
+# The clock gates are dont-touch from the tree stage; their enable nets can
+# only be buffered with that lifted, and it is set again after the repair.
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+foreach cell $clock_gates {
+  unset_dont_touch $cell
+}
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+repair_hold_passes 12
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+hold_endpoint_buffers 12 {global_route -start_incremental} \
+  {detailed_placement; global_route -end_incremental; estimate_parasitics -global_routing}
+foreach cell $clock_gates {
+  set_dont_touch $cell
+}
+set report [open $report_file a]
+foreach corner {ss ff} {
+  set scene [sta::find_scene $corner]
+  puts $report [format "after repair, %s: worst setup slack %.1f ps, setup TNS %.1f ps, worst hold slack %.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+puts $report "after repair: [clock_pin_slews]"
+close $report
+report_check_types -max_slew -max_capacitance -violators >> $report_file
 report_checks -path_delay max -scenes ss -group_path_count 5 -format end >> $report_file
 report_checks -path_delay min -scenes ff -group_path_count 5 -format end >> $report_file
 report_checks -path_delay max -scenes ss -fields {slew cap fanout} >> $report_file
-puts [exec head -5 $report_file]
+puts [exec head -12 $report_file]
 write_db [file join $stage_dir global_routed.odb]
 
 if {[info exists ::env(GLOBAL_ONLY)]} {
