@@ -34,7 +34,7 @@ $(BUILD)/routed.odb: $(BUILD)/.route.stamp
 
 # timing ECO on extracted parasitics
 $(BUILD)/.eco.stamp: $(BUILD)/routed.odb FORCE
-	$(call content_stamp,$(BUILD)/routed.odb flow/eco.tcl flow/clock_leaves.tcl flow/hold.tcl $(BACKEND_COMMON))
+	$(call content_stamp,$(BUILD)/routed.odb flow/eco.tcl flow/eco_swap.tcl flow/clock_leaves.tcl flow/hold.tcl $(BACKEND_COMMON))
 
 $(BUILD)/eco.odb: $(BUILD)/.eco.stamp
 	$(call run_stage,eco,THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl)

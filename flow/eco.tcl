@@ -80,19 +80,49 @@ proc clock_pin_misses {} {
   }
   return $over
 }
-set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
-set hold_miss [expr {[sta::worst_slack_cmd min] < 0}]
-set electrical_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
-set clock_miss [clock_pin_misses]
-puts $report "misses: setup $setup_miss, hold $hold_miss, slew or capacitance $electrical_miss, clock pins over 50 ps $clock_miss"
-close $report
+proc find_misses {report title} {
+  global setup_miss hold_miss electrical_miss clock_miss
+  set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
+  set hold_miss [expr {[sta::worst_slack_cmd min] < 0}]
+  set electrical_miss [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+  set clock_miss [clock_pin_misses]
+  puts $report "misses $title: setup $setup_miss, hold $hold_miss, slew or capacitance $electrical_miss, clock pins over 50 ps $clock_miss"
+  return [expr {$setup_miss || $hold_miss || $electrical_miss || $clock_miss}]
+}
 
 # A routed database that misses nothing goes on unchanged.
-if {!$setup_miss && !$hold_miss && !$electrical_miss && !$clock_miss} {
+if {![find_misses $report "as routed"]} {
+  close $report
   puts "nothing to repair: the routed database goes on unchanged"
   write_db [file join $stage_dir eco.odb]
   exit
 }
+
+# Threshold-voltage swaps first, which leave every wire in place
+# (eco_swap.tcl). If they clear every miss, the database needs no routing.
+source [file join $flow_dir eco_swap.tcl]
+set swaps 0
+if {$clock_miss} {
+  incr swaps [swap_for_clock $report]
+}
+if {$electrical_miss} {
+  incr swaps [swap_for_slew $report]
+}
+incr swaps [swap_for_setup $report]
+incr swaps [swap_for_hold $report]
+puts $report "threshold-voltage swaps: $swaps"
+if {![find_misses $report "after the swaps"]} {
+  report_timing_line $report "after the swaps, on the routed parasitics"
+  close $report
+  puts "the swaps cleared every miss: no wire changes"
+  write_db [file join $stage_dir eco.odb]
+  report_checks -path_delay max -scenes ss -group_path_count 5 -format end >> $report_file
+  report_checks -path_delay min -scenes ff -group_path_count 5 -format end >> $report_file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+  puts [exec head -12 $report_file]
+  exit
+}
+close $report
 
 # Cells and connections before the repair, to find what it touched.
 set before [dict create]
