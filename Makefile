@@ -103,6 +103,8 @@ clean_flow:
 
 # landing checks
 PYTHON ?= /usr/bin/python3
+# Python with the klayout module
+PYTHON_EXE ?= /opt/eda/bin/python3
 SIGNOFF_JOBS := 6
 .PHONY: ci ci_model ci_bench ci_flow
 
@@ -134,7 +136,11 @@ include scripts/checks.mk
 
 # layout picture for the README, from the newest database
 PICTURE_ODB ?= $(firstword $(wildcard $(BUILD)/final.odb $(BUILD)/placed.odb))
-.PHONY: picture signoff
+.PHONY: picture routed_picture signoff
+# metal of the final GDS, for the README
+routed_picture: $(BUILD)/final.gds
+	$(PYTHON_EXE) scripts/gds_picture.py $(BUILD)/final.gds doc/layout_routed.png 1600
+
 picture:
 	mkdir -p build/picture
 	ODB=$(PICTURE_ODB) BOXES=build/picture/layout.boxes openroad -no_init -exit scripts/layout_boxes.tcl

@@ -229,16 +229,33 @@ global_route -end_incremental -congestion_report_file [file join $stage_dir eco_
 # cell, then loses its wires too, and the router runs again, at most three
 # times.
 set attempts 0
-while {[catch {detailed_route -output_drc [file join $stage_dir eco_drc.rpt] -droute_end_iter 64 -verbose 1} message]} {
+# The error carries only its number, so the router's log is kept in a string
+# as it is printed, to find the pin.
+proc route_once {stage_dir} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc [file join $stage_dir eco_drc.rpt] -droute_end_iter 64 -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {$failed && [regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
+    return $pin_name
+  }
+  return [expr {$failed ? "failed: $message" : ""}]
+}
+while {[set outcome [route_once $stage_dir]] ne ""} {
   incr attempts
-  if {$attempts > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  set pin_name $outcome
+  if {$attempts > 3 || [string match "failed: *" $outcome]} {
+    set message $outcome
     puts "detailed routing failed: $message"
     exit 1
   }
-  set pin_name [string map {\\ {}} $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+  # The log gives the database's own name, brackets escaped.
+  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+  set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
-    puts "detailed routing failed, and the cell of $pin_name is not found: $message"
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    puts "detailed routing failed, and the cell of $pin_name is not found"
     exit 1
   }
   foreach iterm [$inst getITerms] {

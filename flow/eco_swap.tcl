@@ -134,15 +134,15 @@ proc swap_for_setup {report} {
   return $swapped
 }
 
-# Hold at FF: along each failing path, cells other than registers go one
+# Hold at FF and SS: along each failing path, cells other than registers go one
 # flavour slower, each only if setup stays met everywhere (or no worse where
 # it was not), until the path passes by 2 ps.
 proc swap_for_hold {report} {
   set swapped 0
-  foreach item [failing_paths min ff] {
+  foreach item [concat [failing_paths min ff] [failing_paths min ss]] {
     lassign $item end insts
     foreach inst $insts {
-      set now [find_timing_paths -path_delay min -scenes ff -to $end]
+      set now [find_timing_paths -path_delay min -to $end]
       if {![llength $now] || [get_property [lindex $now 0] slack] >= 2.0} {
         break
       }
