@@ -62,6 +62,53 @@ earlier functional constraints, which left ``scan_en`` free, so that repair
 also chased enable paths. The balanced ones come from ``make cts`` on the placement of commit 341f504 (65,789
 cells, 70,300 after the tree and repair, 19.7% SLVT).
 
+Plain registers on a branch of their own (runs cts_plain_1 and cts_plain)
+-------------------------------------------------------------------------
+
+The project's power check on a finished copy of the routed database of
+341f504 (``make checks`` with that copy's netlist and TT parasitics) read
+3.354 mW of idle cell power against 19.822 mW sustained, 16.9% where 15% is
+the limit. Split by cell, from the idle run's activity, the 620 delay
+buffers of the balance took 1.553 mW, the 1,241 tree buffers 0.731 mW, the
+8,867 flops 0.632 mW, the rest 0.273 mW and the 150 clock gates 0.048 mW.
+The chains sit ahead of the gates or ahead of the 575 registers that no gate
+drives, so they run at idle. Those registers hang on the tree's own leaf
+nets, about 200 ps earlier than the registers behind a gate, and each leaf
+net got a chain of its own.
+
+``flow/cts.tcl`` now moves the 575 plain registers to a net ``clk_plain``
+behind one BUFx12 at their centre, ahead of the tree builder, which then
+builds a tree for ``clk`` (150 gates and that buffer, 151 sinks) and one for
+``clk_plain`` (575 sinks). The balance allocates what all groups under a net
+need once, after that net's driver, in every pass (before, only the first
+pass shared; the next two added a chain for each group).
+
+In the first run (cts_plain_1) the macros took their clock buffer from the
+nearest leaf net of either tree, and five of seven took a ``clk_plain``
+leaf, behind the whole delay: the macros were clocked up to 735 ps against
+the registers' 568 to 633 ps, and hold repair took 3,516 buffers. In the
+second (cts_plain) they take it only from the gated tree's nets, as before.
+
+========================================= ============== ==============
+figure (SS, placement parasitics)         cts_balanced   cts_plain
+========================================= ============== ==============
+delay buffers (all names)                 620            272
+tree buffers                              1,248          1,204
+register clock pins                       464 to 538 ps  568 to 633 ps
+group means (late)                        495 to 529 ps  581 to 625 ps
+macro clock pins (earliest)               367 ps         457 ps
+hold buffers                              1,985          2,530
+worst setup slack after repair            +5.4 ps        +7.4 ps
+worst hold slack (FF)                     +9.6 ps        +10.0 ps
+========================================= ============== ==============
+
+The delay-buffer counts come from the databases (every instance whose name
+holds ``clkdelay``; the stage report counts only those at the top of the
+hierarchy). The tree is about 65 ps deeper, since the plain registers now
+lie behind a branch buffer and their own tree, and the 545 more hold
+buffers follow from it. cts_plain is ``make cts`` at commit fcf73fd on the
+placement of 341f504.
+
 Scan enable
 -----------
 
@@ -75,10 +122,11 @@ keeps shift mode far inside its 10 ns.
 Open points
 -----------
 
+The idle power of the new tree is measured on the final netlist
+(runs/own_checks.rst).
+
 Shift mode is not timed in the flow. OpenSTA's multi-mode scenes lost the
 functional mode's propagated clocks when the constraints were read again
 after the tree, so the flow times the functional mode only. It checks the
 scan paths' hold too, since scan inputs are timed whatever ``scan_en`` is,
-and sign-off times both modes. The delay chains toggle at idle, ahead of
-the closed gates, which adds to the idle power that the project's power
-check measures.
+and sign-off times both modes.

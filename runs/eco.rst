@@ -1,6 +1,46 @@
 ECO and sign-off on the routed database
 =======================================
 
+Runs on route_2 (commits fcf73fd to 67c58f7)
+--------------------------------------------
+
+Sign-off of the finished routed copy (run signoff_route2). The routed
+database of route_2 (runs/routing.rst) was finished by ``flow/finish.tcl``
+in a scratch folder without the ECO, and ``signoff run`` judged it with the
+project's configuration pointed at that copy. 26 checks pass, DRC, LVS,
+gatesim (22 of 22), clocks, crossings, grid, IR drop and power among them.
+Three fail::
+
+   FAIL  slack      setup/func/SS: -0.006248 ns, u_softmax/step_buf to u_softmax/m_value[31]; 15 of 18685 endpoints miss
+                    hold/func/SS: -0.020883 ns, scan_in[0] to u_stream_in/skid_data[13]/SI; 1 endpoint (-15.7 ps at TT, -10.9 ps at FF)
+   FAIL  electrical slew/func/SS: 399 pins over; worst u_softmax/buffers[0].entries[15].value[35]/SI 0.4175 ns (at most 0.32)
+                    slew/func/TT: 13 pins over, slew/func/FF: 30 pins over; worst u_out/_09340_/A 0.344 ns at FF
+   ERROR record     runs/signoff.csv has no row
+
+The register clock pins now reach 34.2 ps of slew at TT at the worst (60 ps
+allowed; route_1 read 130.5 ps), and the port registers of ``clk`` lie
+within 16 ps of the mean at SS. Power is 58.9 mW with the macros' stated
+power.
+
+The ECO on route_2 (run eco_4, commit 7ebce7f) extracted the same misses
+(setup -6.2 ps and hold -29.9 ps at SS in the flow's timing, slew misses,
+no clock pin over 50 ps) and swapped 163 cells, 148 drivers of slow pins
+and 15 cells on failing setup paths. That left setup at -0.2 ps, 13 slow
+nets and the hold miss on ``scan_in[0]``, which has no cell to swap on its
+path. The resizer then put 14 buffers on the 13 nets, swapped one more
+cell (setup +13.3 ps in its own timing) and put 10 hold buffers in, and 25
+nets were routed again with 72,470 cells locked. The router went through
+the whole block: 1,650 markers after the first pass, 1,410 after the
+second, and in the third it stopped on DRT-1231 for
+``u_softmax/difference[25]$_DFF_P_/D``, a cell that the ECO had not
+touched. Its retry did not start, because the Tcl error carries only the
+message number; commit 67c58f7 reads the pin from the router's log, which
+was tried on a planted error. A fifth attempt with that change was started
+but had not finished when these records were written.
+
+Runs on route_1
+---------------
+
 The routed database of run route_1 (``runs/routing.rst``) went into
 ``flow/eco.tcl``, and a copy of it, finished by ``flow/finish.tcl`` in a
 scratch folder without the ECO (fill, supply connections, netlist, SPEF and
@@ -55,11 +95,37 @@ attempt    what happened                                      change
 
 Each attempt re-routed the whole block (about 17,000 markers after the
 first pass, 27 minutes a pass on 8 threads), not only the 1,371 touched
-nets. The next step is to destroy the wires of the nets on pins without
-access points as well and route again, as is known to help with DRT-1231,
-and to build the tree with a smaller sink cluster diameter, so that the
-clock leaves need no split.
+nets.
 
-Not done: the ECO's result, the final database, GDS and views from make,
-the full sign-off run on them, and the project's checks on the final
-netlist.
+What changed after route_1
+--------------------------
+
+The causes went to the stages that make them: the leaf buffers now sit at
+their registers before routing, and slew is repaired at global route
+(runs/routing.rst, route_2). The ECO (``flow/eco.tcl``, commit 7ebce7f)
+now:
+
+1. extracts the routed database and writes it on unchanged when setup at
+   SS, hold at FF, slew and capacitance, and register clock pins (50 ps at
+   SS) all pass;
+2. else swaps threshold-voltage flavours first (``flow/eco_swap.tcl``): a
+   slow clock pin's leaf buffer and a slow pin's driver one flavour faster,
+   cells along a failing setup path faster and along a failing hold path
+   slower (registers aside, and only while setup stays met). The flavours of
+   a cell share its outline and pins, so no wire changes, and if the swaps
+   clear every miss the database goes on without routing;
+3. else repairs what the swaps left with the resizer, places the leaves
+   again with tighter bounds, legalizes with the unchanged cells locked, and
+   routes the touched nets again; a DRT-1231 stop unroutes every net of the
+   failing cell and routes again, three times at most.
+
+Run eco_swap_route1 tried step 2 alone on route_1's routed database
+(a scratch copy of the script that stops after it)::
+
+   misses as routed: setup 1, hold 0, slew or capacitance 1, clock pins over 50 ps 370
+   threshold-voltage swaps: 677
+   misses after the swaps: setup 0, hold 0, slew or capacitance 1, clock pins over 50 ps 246
+
+The swaps cleared the 5.8 ps setup miss; route_1's 2,475 slew misses and
+long clock leaves were beyond them, which is why those causes were taken to
+the earlier stages.

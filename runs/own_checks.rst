@@ -99,7 +99,30 @@ fail were not exercised by a bad input here:
 - ``make xcheck``: traffic that does not complete.
 - ``model/check_numbers.py``: the arithmetic groups other than exp2.
 
-Every gate-level check ran on the placed netlist of commit 341f504, not on the
-final netlist or with extracted parasitics, which do not exist yet. The cases
-where a check cannot run at all (a missing tool, file or time-out) were not
-provoked.
+The bad inputs above were run on the placed netlist of commit 341f504. The
+cases where a check cannot run at all (a missing tool, file or time-out)
+were not provoked.
+
+On finished routed copies
+-------------------------
+
+``make checks`` with ODB, NETLIST and SPEF pointed at a finished copy of a
+routed database (``flow/finish.tcl`` in a scratch folder, without the ECO;
+TT parasitics extracted):
+
+=============== ============================================= =============================================
+check           route_1 (tree of 341f504)                     route_2 (tree of cts_plain, fcf73fd)
+=============== ============================================= =============================================
+power           FAIL: idle 3.354 mW (16.9%), quarter 7.126    PASS: idle 2.631 mW (13.7%), quarter 6.442
+                mW (35.9%), sustained 19.822 mW               mW (33.5%), sustained 19.254 mW
+latency         PASS: 12 cycles for every row                 PASS: 12 cycles for every row
+slvt            PASS: 13,888 of 70,820 cells (19.61%)         PASS: 13,982 of 72,471 cells (19.29%)
+scan_shift      PASS: all eight chains shift 96 bits          PASS: all eight chains shift 96 bits
+xcheck          PASS: no unknown control output               PASS: no unknown control output
+=============== ============================================= =============================================
+
+The idle miss on route_1 came from the clock tree's delay chains, which
+run at idle (runs/clock_tree.rst); with the plain registers on a branch of
+their own the chains fell from 620 to 272 buffers and idle power from 3.354
+to 2.631 mW. None of these ran on a final netlist built by make, since the
+ECO has not finished (``signoff/pending``).

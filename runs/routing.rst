@@ -1,6 +1,56 @@
 Routing
 =======
 
+Two runs of ``make route`` stand here. route_1 (commit 341f504's tree) is
+the first pass; route_2 (commit fcf73fd) takes the tree of run cts_plain
+(runs/clock_tree.rst) and the repairs that route_1's sign-off called for.
+
+Global route (run route_2)
+--------------------------
+
+Before global routing, ``flow/clock_leaves.tcl`` moved 344 of the 1,124
+leaf buffers of the trees to the centre of their registers, since on
+route_1 the slowest clock pins (50 to 136 ps at SS) sat on leaf nets whose
+registers spanned 20 to 40 um but whose buffer stood about 50 um away. It
+cut 41 leaves that spanned more than 50 um into groups of 40 um, with a copy
+of the buffer each. The global routes then read a worst register clock-pin
+slew of 43.8 ps at SS, and no pin over 50 ps.
+
+With the layer adjustments of route_1 the first pass overflowed and two
+extra iterations cleared it (M2 43.0%, M3 53.8%, M5 41.4%, 782,075 um).
+On global-route parasitics setup at SS missed by 50.3 ps and hold at FF by
+11.3 ps. The repair at global route now starts with ``repair_design`` at a
+fifth of margin on slew and capacitance, since route_1 had left 1,334 slew
+misses there (2,475 once extracted): it resized 405 cells and put 876
+buffers on 464 nets. Setup repair with a 20 ps margin followed, then hold
+repair with a 12 ps margin in bounded steps (``flow/hold.tcl``): 1,025 and
+50 buffers took the shortfall from 3,641 to 163 and then to 0 ps, and 22
+buffers beside endpoints took the few that legalization and the new routes
+brought back. After repair, with the changed nets routed again::
+
+   after repair, ss: worst setup slack 13.7 ps, setup TNS 0.0 ps, worst hold slack 16.1 ps
+   after repair, ff: worst setup slack 315.9 ps, setup TNS 0.0 ps, worst hold slack 12.0 ps
+   after repair: worst register clock-pin slew 43.8 ps at SS, 0 pins over 50 ps
+
+Three pins stayed over the 320 ps slew limit at SS, the worst
+``u_score/key_word0[37]$_DFF_P_/SI`` at 345.5 ps.
+
+Detailed route (run route_2)
+----------------------------
+
+On 12 threads the router started from 21,499 markers and reached none in
+eight passes (2,585, 1,628, 47, 3, 3, then 0), in 1 h 58 min at a peak of
+29.5 GB; the whole stage took 2 h 17 min::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 21:23:08, elapsed time = 01:57:48, memory = 24799.85 (MB), peak = 29454.18 (MB)
+
+The result has 667,535 um of wire and 729,832 vias; check_antennas finds
+nothing. Its timing, extracted, is in runs/eco.rst.
+
+Run route_1
+-----------
+
 ``make route`` took the balanced clock tree of run cts_balanced (70,300
 cells) through global and detailed routing on 8 threads in 2 h 22 min, of
 which detailed routing took 2 h 14 min at a peak of 27.8 GB.

@@ -9,3 +9,8 @@ global_route,(RTL of 00:42),global route,0.0056,0.000,0.0098,0,,,71879
 route_1,341f504,detailed route,-0.0058,-0.006,0.0026,0,0,,
 signoff_routed,fb637f1,sign-off of the finished routed copy,-0.005849,,0.002635,,0,9874.5,
 eco_3,0eb6969,ECO,,,,,DRT-1231,,
+cts_plain,fcf73fd,clock trees,0.0074,0.000,0.0100,,,,
+global_route_2,fcf73fd,global route,0.0137,0.000,0.0120,0,,,
+route_2,fcf73fd,detailed route,,,,0,0,,
+signoff_route2,fcf73fd,sign-off of the finished routed copy,-0.006248,,-0.020883,,0,10048,
+eco_4,7ebce7f,ECO,,,,,DRT-1231,,
