@@ -35,8 +35,15 @@ second, and in the third it stopped on DRT-1231 for
 ``u_softmax/difference[25]$_DFF_P_/D``, a cell that the ECO had not
 touched. Its retry did not start, because the Tcl error carries only the
 message number; commit 67c58f7 reads the pin from the router's log, which
-was tried on a planted error. A fifth attempt with that change was started
-but had not finished when these records were written.
+was tried on a planted error. The fifth attempt (eco_5, commit 67c58f7)
+ran the same way, 1,650 and 1,410 markers, and stopped on the same pin in
+its third pass; the retry then read the pin, unrouted the nets of that cell
+and started the router again::
+
+   detailed routing stopped on u_softmax/difference\[25\]$_DFF_P_/D without access point; the nets of u_softmax/difference\[25\]$_DFF_P_ lose their wires and the router runs again
+
+That second routing had not finished when these records were written, so
+make has no ECO database, final database or GDS yet.
 
 Runs on route_1
 ---------------

@@ -14,3 +14,4 @@ global_route_2,fcf73fd,global route,0.0137,0.000,0.0120,0,,,
 route_2,fcf73fd,detailed route,,,,0,0,,
 signoff_route2,fcf73fd,sign-off of the finished routed copy,-0.006248,,-0.020883,,0,10048,
 eco_4,7ebce7f,ECO,,,,,DRT-1231,,
+eco_5,67c58f7,ECO,,,,,DRT-1231 then retry (not finished),,

@@ -63,9 +63,9 @@ on the finished routed copy; the project's own checks, each seen to fail on
 a bad input (runs/own_checks.rst).
 
 Open:
-- The ECO stage: its fourth attempt stopped on DRT-1231 in detailed routing,
-  and its retry after such a stop is written but not yet run through
-  (runs/eco.rst). With it the final database, GDS and views from make, the
+- The ECO stage: its fourth and fifth attempts stopped on DRT-1231 in
+  detailed routing; the fifth unrouted the failing cell's nets and routed
+  again, which had not finished (runs/eco.rst). With it the final database, GDS and views from make, the
   full `signoff run` on them, the record of its figures, and the project's
   checks on the final netlist (`signoff/pending`).
 - Setup at SS (-6.2 ps), hold on the `scan_in[0]` port path and 399 slow
