@@ -5,11 +5,12 @@
 VIEWS := $(ROOT)/build/views
 BACKEND_COMMON := flow/libraries.tcl flow/plan.tcl constraints/func.sdc
 
-.PHONY: cts route eco finish gds views
+.PHONY: cts route eco trim finish gds views
 
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
+trim: $(BUILD)/trimmed.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(VIEWS)/blaj_bsa.lef $(VIEWS)/blaj_bsa_ss.lib $(VIEWS)/blaj_bsa_ff.lib
@@ -34,14 +35,21 @@ $(BUILD)/routed.odb: $(BUILD)/.route.stamp
 
 # timing ECO on extracted parasitics
 $(BUILD)/.eco.stamp: $(BUILD)/routed.odb FORCE
-	$(call content_stamp,$(BUILD)/routed.odb flow/eco.tcl flow/eco_swap.tcl flow/clock_leaves.tcl flow/hold.tcl $(BACKEND_COMMON))
+	$(call content_stamp,$(BUILD)/routed.odb flow/eco.tcl flow/eco_common.tcl flow/eco_swap.tcl flow/clock_leaves.tcl flow/hold.tcl $(BACKEND_COMMON))
 
 $(BUILD)/eco.odb: $(BUILD)/.eco.stamp
 	$(call run_stage,eco,THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl)
 
+# threshold-voltage swaps for what the ECO's routing leaves
+$(BUILD)/.trim.stamp: $(BUILD)/eco.odb FORCE
+	$(call content_stamp,$(BUILD)/eco.odb flow/trim.tcl flow/eco_common.tcl flow/eco_swap.tcl $(BACKEND_COMMON))
+
+$(BUILD)/trimmed.odb: $(BUILD)/.trim.stamp
+	$(call run_stage,trim,$(OPENROAD) flow/trim.tcl)
+
 # fill, final database, netlist, DEF, parasitics and GDS
-$(BUILD)/.finish.stamp: $(BUILD)/eco.odb FORCE
-	$(call content_stamp,$(BUILD)/eco.odb flow/finish.tcl flow/libraries.tcl flow/plan.tcl,$(FLOW_HOME))
+$(BUILD)/.finish.stamp: $(BUILD)/trimmed.odb FORCE
+	$(call content_stamp,$(BUILD)/trimmed.odb flow/finish.tcl flow/libraries.tcl flow/plan.tcl,$(FLOW_HOME))
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_ss.spef $(BUILD)/final_ff.spef $(BUILD)/final_tt.spef $(BUILD)/final.gds &: $(BUILD)/.finish.stamp
 	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
