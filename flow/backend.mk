@@ -5,12 +5,11 @@
 VIEWS := $(ROOT)/build/views
 BACKEND_COMMON := flow/libraries.tcl flow/plan.tcl constraints/func.sdc
 
-.PHONY: cts route eco trim finish gds views
+.PHONY: cts route eco finish gds views
 
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
-trim: $(BUILD)/trimmed.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(VIEWS)/blaj_bsa.lef $(VIEWS)/blaj_bsa_ss.lib $(VIEWS)/blaj_bsa_ff.lib
@@ -33,23 +32,16 @@ ROUTE_THREADS := 12
 $(BUILD)/routed.odb: $(BUILD)/.route.stamp
 	$(call run_stage,route,THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(ROUTE_THREADS) -exit flow/route.tcl)
 
-# timing ECO on extracted parasitics
+# timing ECO on extracted parasitics: threshold-voltage swaps, no routing
 $(BUILD)/.eco.stamp: $(BUILD)/routed.odb FORCE
-	$(call content_stamp,$(BUILD)/routed.odb flow/eco.tcl flow/eco_common.tcl flow/eco_swap.tcl flow/clock_leaves.tcl flow/hold.tcl $(BACKEND_COMMON))
+	$(call content_stamp,$(BUILD)/routed.odb flow/eco.tcl flow/eco_swap.tcl $(BACKEND_COMMON))
 
 $(BUILD)/eco.odb: $(BUILD)/.eco.stamp
-	$(call run_stage,eco,THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl)
-
-# threshold-voltage swaps for what the ECO's routing leaves
-$(BUILD)/.trim.stamp: $(BUILD)/eco.odb FORCE
-	$(call content_stamp,$(BUILD)/eco.odb flow/trim.tcl flow/eco_common.tcl flow/eco_swap.tcl $(BACKEND_COMMON))
-
-$(BUILD)/trimmed.odb: $(BUILD)/.trim.stamp
-	$(call run_stage,trim,$(OPENROAD) flow/trim.tcl)
+	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 
 # fill, final database, netlist, DEF, parasitics and GDS
-$(BUILD)/.finish.stamp: $(BUILD)/trimmed.odb FORCE
-	$(call content_stamp,$(BUILD)/trimmed.odb flow/finish.tcl flow/libraries.tcl flow/plan.tcl,$(FLOW_HOME))
+$(BUILD)/.finish.stamp: $(BUILD)/eco.odb FORCE
+	$(call content_stamp,$(BUILD)/eco.odb flow/finish.tcl flow/libraries.tcl flow/plan.tcl,$(FLOW_HOME))
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_ss.spef $(BUILD)/final_ff.spef $(BUILD)/final_tt.spef $(BUILD)/final.gds &: $(BUILD)/.finish.stamp
 	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)

@@ -8,7 +8,7 @@ if {[info exists ::env(STAGE_DIR)]} {
   set stage_dir [file normalize $::env(STAGE_DIR)]
 }
 
-read_db [file join $stage_dir trimmed.odb]
+read_db [file join $stage_dir eco.odb]
 set block [ord::get_db_block]
 
 # Every row is filled and the taps stay. Only plain fillers go in: decaps
