@@ -118,6 +118,7 @@ while {$misses && $round < 3} {
   }
   incr swaps [swap_for_setup $report]
   incr swaps [swap_for_hold $report]
+  incr swaps [swap_for_capture_clock $report]
   puts $report "threshold-voltage swaps, round $round: $swaps"
   set misses [find_misses $report "after swap round $round"]
   report_timing_line $report "after swap round $round"

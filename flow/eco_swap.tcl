@@ -189,3 +189,76 @@ proc swap_for_clock {report} {
   }
   return $swapped
 }
+
+# The cells of the clock path of a register, from its clock pin up to the
+# clock port: each buffer and clock gate that drives the next.
+proc clock_path_cells {inst} {
+  set cells {}
+  set iterm [$inst findITerm CLK]
+  while {$iterm ne "NULL" && [llength $cells] < 64} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    lappend cells $driver
+    set iterm NULL
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+        set iterm $input
+      }
+    }
+  }
+  return $cells
+}
+
+# Hold that the data path cannot take, such as a port that feeds a scan
+# input through one buffer of the slowest flavour: the capture register's
+# clock path, from the register up, goes one flavour faster at a time, so
+# that its clock comes earlier. A swap stays only if setup stays met
+# everywhere (or no worse where it was not), no more endpoints miss hold
+# than before, and the hold shortfall over all endpoints and both corners
+# shrinks; the walk ends once the path passes by 2 ps.
+proc hold_miss_count {} {
+  llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 \
+             -endpoint_path_count 1]
+}
+proc swap_for_capture_clock {report} {
+  set swapped 0
+  foreach item [concat [failing_paths min ff] [failing_paths min ss]] {
+    set end [lindex $item 0]
+    set inst [[sta::sta_to_db_pin $end] getInst]
+    foreach cell [clock_path_cells $inst] {
+      for {set step 0} {$step < 2} {incr step} {
+        set now [find_timing_paths -path_delay min -to $end]
+        if {![llength $now] || [get_property [lindex $now 0] slack] >= 2.0} {
+          break
+        }
+        set setup_before [sta::worst_slack_cmd max]
+        set hold_before [sta::total_negative_slack_cmd min]
+        set misses_before [hold_miss_count]
+        set old [vt_step $cell 1]
+        if {$old eq ""} {
+          break
+        }
+        if {[sta::worst_slack_cmd max] < min(0.0, $setup_before)
+            || [hold_miss_count] > $misses_before
+            || [sta::total_negative_slack_cmd min] <= $hold_before} {
+          swap_master $cell $old
+          break
+        }
+        incr swapped
+        puts $report "capture clock: [$cell getName] to [[$cell getMaster] getName] for [get_full_name $end]"
+      }
+    }
+  }
+  return $swapped
+}
