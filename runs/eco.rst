@@ -1,6 +1,113 @@
 ECO and sign-off on the routed database
 =======================================
 
+Sign-off of the final database (run signoff_final, commit d3c3e7f)
+------------------------------------------------------------------
+
+make built the final database from route_2's routed database through the
+ECO of eco_8 (swaps only), fill and the GDS, and ``signoff run
+signoff/blaj_bsa.toml -j 7 --record`` judged it in full, both modes at SS,
+TT and FF (runs/signoff.csv holds its figures)::
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks, drc, lvs, gatesim (22 of 22), power (58.96 mW), ir (1.15%), crossings, routing, ...
+   OPEN  electrical   9 of 13 items passed
+         fail slew/func/TT: 8 pins over; worst u_out/_09340_/A 0.3235 ns (at most 0.32)
+         fail slew/func/FF: 29 pins over; worst u_out/_09340_/A 0.3417 ns (at most 0.32)
+         (the same in mode shift)
+   SIGNOFF OPEN blaj_bsa (not signed off): 27 passed; open: electrical
+
+Setup slack is +2.4 ps at SS (+229 ps at TT, +321 ps at FF); hold is met
+at every corner, by 0.3 ps at FF at the worst (``u_stream_in/kbank0_wdata[2]``
+to the query buffer's ``wdata_in[2]``), 1.2 ps at SS and 3.8 ps at TT.
+Clock-pin slew is 34.3 ps at TT (limit 60), port skew 39.3 ps (limit
+58.8), static drop 1.15% on VSS (limit 3%), and the router left 0
+violations. The project's own checks on the final netlist
+(runs/own_checks.rst) pass.
+
+ECO by swaps alone (commits deb50b6 to d3c3e7f)
+-----------------------------------------------
+
+Run eco_6 (commit deb50b6) was the buffer ECO of eco_5 with slew and
+capacitance repair keeping 5% in hand, since the router takes every net
+again. After the same 163 swaps, the resizer put 124 buffers on 102 nets,
+swapped one cell for setup and put 10 hold buffers in; 114 nets lost their
+wires. The router reached 3,691 markers after its first pass and 1,480
+after its second, and stopped on DRT-1231 at ``u_softmax/difference[25]``
+``$_DFF_P_/D`` in its third pass, as eco_4 and eco_5 had. That pin's shape
+spans x = 84.902 to 85.054 um, across a line of the global-routing grid
+(gcell 149 of 0.57 um, at 84.930 um), and its preferred access point lies
+at 84.933 um, so the box of the third pass that ends on that line holds
+the pin but none of its access points. The retry, which unroutes the
+cell's nets and starts the router again, then went through: 5,160, 2,922,
+2,878, 1,451 and 1,442 markers, after which the passes changed nothing and
+the router ended with 1,442 (``eco_drc.rpt``)::
+
+   1,046 markers name a clock net of the trees (clknet_*), most of the rest
+         a gated clock net: M1 and M2 spacing beside the supply rails
+     396 markers name no clknet: 208 M1 and 151 M2 spacing, 13 shorts
+         (8 on M2, 3 on M5, 2 on M3), 16 cut spacing, 8 end-of-line
+
+The 13 shorts are between a new repair net and an old one, so that
+database could not have passed sign-off's DRC and LVS. The process was
+then killed by the kernel for memory (28 GB) while a separate DRC probe
+ran beside it, before it wrote its database; the run was not repeated.
+
+Each buffer ECO took about 2.5 hours, most of it the router's passes over
+the whole block, and three of three stopped on the same pin. The ECO is
+therefore threshold-voltage swaps alone (commit 8678ee0): the swaps of
+eco_swap.tcl run in rounds, up to three while they change something,
+since a swap can bring another path to the front, and no wire changes.
+Run eco_7 on route_2's routed database (``eco.rpt``)::
+
+   routed, ss: worst setup slack -6.2 ps, setup TNS -48.0 ps, worst hold slack -29.9 ps
+   routed, ff: worst setup slack 328.9 ps, setup TNS 0.0 ps, worst hold slack -16.9 ps
+   threshold-voltage swaps, round 1: 163
+   after swap round 1, ss: worst setup slack -0.2 ps, setup TNS -0.2 ps, worst hold slack -29.9 ps
+   threshold-voltage swaps, round 2: 1
+   after swap round 2, ss: worst setup slack 2.4 ps, setup TNS 0.0 ps, worst hold slack -29.9 ps
+   threshold-voltage swaps, round 3: 0
+   misses after swap round 3: setup 0, hold 1, slew or capacitance 1, clock pins over 50 ps 0
+
+What the swaps leave, in the flow's timing:
+
+- hold on the ``scan_in[0]`` port to ``u_stream_in/skid_data[13]$_DFF_P_/SI``
+  (-29.9 ps at SS, -16.9 ps at FF), a port path with no cell to slow down;
+- slew at FF on the 80 loads of ``u_out/net7449`` (341.7 ps against 320 ps),
+  whose driver ``u_out/place7450`` is already a BUFx10 of the fastest
+  flavour. Why FF reads slower than SS there was not established.
+
+Run eco_7 was signed off in full on the final database that make built
+from it (run signoff_eco7): setup passed at every corner (+2.4 ps at SS),
+the 399 slow pins at SS were gone, and the two misses above stood as the
+flow's timing had them: hold -20.3 ps at SS, -15.6 ps at TT and -10.9 ps
+at FF on the ``scan_in[0]`` path, in both modes, and slew on 8 pins at TT
+(323.5 ps) and 29 at FF (341.7 ps), all loads of ``u_out/net7449``.
+
+The hold path runs from the port, whose input delay counts from the clock
+of an output register (0.505 ns at SS), through one BUFx2 of the slowest
+flavour to a scan input whose clock comes 89 ps later (0.594 ns), behind
+the stream input's clock gate. Its data path has nothing left to slow, but
+its clock path can come earlier: commit d3c3e7f adds a swap for that, the
+capture register's clock path from the register up, one flavour faster at
+a time, kept only if setup stays met, no endpoint more misses hold, and the
+hold shortfall over all endpoints shrinks. A first version, without the
+second condition, made two scan flops' paths into the query buffer's write
+data miss hold by 0.8 ps at FF. Run eco_8 (commit d3c3e7f)::
+
+   capture clock: clkbuf_3_3__f_u_stream_in/data_clk to BUFx12_ASAP7_75t_SL (two steps)
+   capture clock: clkbuf_0_u_stream_in/data_clk to BUFx12_ASAP7_75t_SL (two steps)
+   capture clock: u_stream_in/u_data_gate/u_icg to ICGx1_ASAP7_75t_SL (two steps)
+   capture clock: u_stream_in/u_data_gate/clkdelay9095 to BUFx4_ASAP7_75t_L
+   capture clock: clkdelay8959 to BUFx12_ASAP7_75t_L
+   after swap round 2, ss: worst setup slack 2.4 ps, setup TNS 0.0 ps, worst hold slack 1.2 ps
+   after swap round 2, ff: worst setup slack 328.9 ps, setup TNS 0.0 ps, worst hold slack 0.3 ps
+   misses after swap round 3: setup 0, hold 0, slew or capacitance 1, clock pins over 50 ps 0
+
+The slew at FF on ``u_out/net7449`` needs a second driver, which means
+routing; it goes to the repair before routing (see the README's open
+items).
+
 Runs on route_2 (commits fcf73fd to 67c58f7)
 --------------------------------------------
 

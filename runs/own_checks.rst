@@ -124,5 +124,21 @@ xcheck          PASS: no unknown control output               PASS: no unknown c
 The idle miss on route_1 came from the clock tree's delay chains, which
 run at idle (runs/clock_tree.rst); with the plain registers on a branch of
 their own the chains fell from 620 to 272 buffers and idle power from 3.354
-to 2.631 mW. None of these ran on a final netlist built by make, since the
-ECO has not finished (``signoff/pending``).
+to 2.631 mW.
+
+On the final netlist
+--------------------
+
+``make checks`` on the final database, netlist and TT parasitics that make
+builds (commit d3c3e7f, the database of run signoff_final)::
+
+   PASS power: idle 2.633 mW (13.7%, limit 15%), quarter 6.444 mW (33.5%, limit 40%), sustained 19.261 mW
+   PASS latency: 12 cycles for every row (bound 14); workload 384 rows at 12; late 96 rows at 12; RTL
+   PASS slvt: 13997 of 72471 cells SLVT (19.31%, limit 25%); final.odb
+   PASS scan_shift: every chain shifts 96 bits at its length and polarity; final.v, Icarus, 158 s
+   PASS xcheck: unknown control outputs in 0 checks; RTL, Icarus, 154 s
+
+The first run of these on the final netlist failed power and scan_shift:
+the ECO had swapped a clock gate to the SLVT flavour, and the
+simulation models (``scripts/sim_models.sh``) held a clock gate of the RVT
+flavour only. The script now writes one for each flavour.

@@ -15,3 +15,8 @@ route_2,fcf73fd,detailed route,,,,0,0,,
 signoff_route2,fcf73fd,sign-off of the finished routed copy,-0.006248,,-0.020883,,0,10048,
 eco_4,7ebce7f,ECO,,,,,DRT-1231,,
 eco_5,67c58f7,ECO,,,,,DRT-1231 then retry (not finished),,
+eco_6,deb50b6,ECO,,,,,1442 router markers (killed for memory),,
+eco_7,8678ee0,ECO (swaps only),0.0024,0.000,-0.0299,,,,
+signoff_eco7,8678ee0,sign-off of the final database,0.002427,,-0.020327,,0,10047.5,72471
+eco_8,d3c3e7f,ECO (swaps only),0.0024,0.000,0.0003,,,,
+signoff_final,d3c3e7f,sign-off of the final database,0.002427,,0.000326,,0,10047.5,72471

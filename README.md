@@ -13,41 +13,40 @@ the clock trees and repair, at 16 lanes.
 
 ## Targets and results
 
-**Not signed off.** The design is routed with no violations (run route_2,
-commit fcf73fd), and a finished copy of that routed database passes 26 of
-the sign-off checks, clocks, DRC, LVS, static IR drop and the gate-level
-bench among them, and the project's power, latency, SLVT, scan-shift and
-four-state checks. Setup at SS misses by 6.2 ps on 15 endpoints, one scan
-input port path misses hold by 20.9 ps at SS, and 399 pins exceed the slew
-limit at SS. The ECO stage, which repairs these, stopped in detailed
-routing on a pin without access point (runs/eco.rst), so make builds no
-final database yet, and the layout checks stand open in `signoff/pending`.
-Figures are from the run named in the last column (runs/).
+**Not signed off: SIGNOFF OPEN, one check open.** make builds the final
+database, GDS and hand-off views from a clean checkout, and the full
+`signoff run` on them (run signoff_final, commit d3c3e7f) passes 27
+checks, among them slack (setup and hold at SS, TT and FF in both modes),
+clocks, DRC, LVS, the gate-level bench, IR drop and power. The one open
+check is electrical: 8 pins exceed the 320 ps slew limit at TT and 29 at
+FF, all loads of one net (`u_out/net7449`), listed in `signoff/pending`.
+The project's own checks pass on the final netlist. Figures are from the
+run named in the last column (runs/).
 
 | target | specification | measured | where from |
 |---|---|---|---|
-| clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | -6.2 ps on 15 of 18,685 endpoints, routed and extracted | `signoff run` on the finished copy of route_2 (run signoff_route2, fcf73fd), runs/eco.rst |
-| hold | met at FF, 8 ps uncertainty | -10.9 ps at FF (-20.9 ps at SS, which sign-off times too) from the `scan_in[0]` port to `u_stream_in/skid_data[13]`; every other endpoint met | as above |
-| clock-pin slew | at most 60 ps at TT | 34.2 ps, no pin over | as above |
-| slew | at most 320 ps | 399 pins over at SS (worst 417.5 ps), 13 at TT, 30 at FF | as above |
-| throughput | at most 1,075 cycles a pair | 1,030 | `signoff run --only bench` |
-| output latency | at most 14 cycles, the same for every row | 12 for all 384 rows of the workload and 96 of the late run | `scripts/latency.py` on RTL waveforms |
-| idle power | at most 15% of sustained | 13.7% (2.631 of 19.254 mW) | `make checks` on the finished copy of route_2, TT, extracted (runs/own_checks.rst) |
-| quarter-load power | at most 40% of sustained | 33.5% (6.442 mW) | as above |
-| total power | (figure) | 58.9 mW with the macros' stated power | run signoff_route2 |
-| static IR drop | at most 3% a rail | passes on VDD and VSS | as above |
-| SLVT share | at most 25% of cells | 19.3% (13,982 of 72,471) | `scripts/slvt.tcl` on the finished copy of route_2 |
-| cells | about 50,000 (ceiling 100,000) | 63,359 synthesized, 72,471 placed after the tree and repair | runs/trial_netlist.rst, runs/own_checks.rst |
-| outline | about 2:1 at 54% | 232.8 x 118.8 um core (1.96:1) | `scripts/check_floorplan.tcl` |
-| scan | full scan, eight chains, chain 7 on `pclk` | 8,867 scan flops, 7 x 1,259 on `clk`, 55 on `pclk`; every chain shifts on the routed netlist | `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` |
-| sign-off | SIGNOFF PASS | 26 checks pass; slack, electrical and record fail | run signoff_route2 |
+| clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | met: +2.4 ps at SS, +229 ps at TT, +321 ps at FF, routed and extracted | `signoff run` on the final database (run signoff_final, d3c3e7f), runs/eco.rst |
+| hold | met at every corner, 8 ps uncertainty | met: +0.3 ps at FF, +1.2 ps at SS, +3.8 ps at TT | as above |
+| clock-pin slew | at most 60 ps at TT | 34.3 ps, no pin over | as above |
+| port skew | at most 58.8 ps | 39.3 ps | as above |
+| slew | at most 320 ps | **open**: 8 pins over at TT (323.5 ps) and 29 at FF (341.7 ps), loads of `u_out/net7449`; none at SS | as above |
+| throughput | at most 1,075 cycles a pair | 1,030 | as above (bench) |
+| output latency | at most 14 cycles, the same for every row | 12 for all 384 rows of the workload and 96 of the late run | `make checks` (`scripts/latency.py` on RTL waveforms) |
+| idle power | at most 15% of sustained | 13.7% (2.633 of 19.261 mW) | `make checks` on the final netlist, TT, extracted (runs/own_checks.rst) |
+| quarter-load power | at most 40% of sustained | 33.5% (6.444 mW) | as above |
+| total power | (figure) | 58.96 mW with the macros' stated power | run signoff_final |
+| static IR drop | at most 3% a rail | 1.01% on VDD, 1.15% on VSS | as above |
+| SLVT share | at most 25% of cells | 19.31% (13,997 of 72,471) | `make checks` (`scripts/slvt.tcl`) on the final database |
+| cells | about 50,000 (ceiling 100,000) | 63,359 synthesized, 72,471 placed after the tree and repair | run signoff_final |
+| outline | about 2:1 at 54% | 232.4 x 118.8 um core (1.96:1), 60.2% utilization | run signoff_final |
+| scan | full scan, eight chains, chain 7 on `pclk` | 8,867 scan flops, 7 chains of 1,258 to 1,259 on `clk`, 55 on `pclk`; every chain shifts on the final netlist | `scripts/check_floorplan.tcl`, `make checks` (`scripts/scan_shift.sh`) |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 pass, electrical open | run signoff_final |
 
-The picture at the top is the finished copy of route_2's routed database
-(`make routed_picture` draws it from the final GDS once make builds one; this
-one is drawn by `scripts/gds_picture.py` from the copy): M2 dark blue, M3
-vermilion, M4 green, M5 pink, M6 amber, M7 sky blue, the M8 and M9 supply
-straps outlined. The seven macros are the tall columns. The placement by
-unit, at commit 341f504, is in `doc/layout.png`.
+The picture at the top is the final GDS that make builds (`make routed_picture`,
+`scripts/gds_picture.py`): M2 dark blue, M3 vermilion, M4 green, M5 pink,
+M6 amber, M7 sky blue, the M8 and M9 supply straps outlined. The seven
+macros are the tall columns. The placement by unit, at commit 341f504, is
+in `doc/layout.png`.
 
 ## What is closed and what is open
 
@@ -58,27 +57,34 @@ with 27 of 30 and 18 of 20 mutants caught and full line coverage, run in CI;
 constraints for `func` and `shift`; synthesis, floorplan, power grid, scan,
 placement; clock trees with the plain registers on a branch of their own
 (runs/clock_tree.rst); global and detailed routing with 0 violations
-(runs/routing.rst); clock-pin slew, idle power and the crossings, which pass
-on the finished routed copy; the project's own checks, each seen to fail on
-a bad input (runs/own_checks.rst).
+(runs/routing.rst); the ECO by threshold-voltage swaps, which meets setup
+and hold (runs/eco.rst); fill, GDS and the hand-off views from make; the
+full sign-off run with its record (runs/signoff.csv); the project's own
+checks on the final netlist, each seen to fail on a bad input
+(runs/own_checks.rst).
 
 Open:
-- The ECO stage: its fourth and fifth attempts stopped on DRT-1231 in
-  detailed routing; the fifth unrouted the failing cell's nets and routed
-  again, which had not finished (runs/eco.rst). With it the final database, GDS and views from make, the
-  full `signoff run` on them, the record of its figures, and the project's
-  checks on the final netlist (`signoff/pending`).
-- Setup at SS (-6.2 ps), hold on the `scan_in[0]` port path and 399 slow
-  pins at SS, which the ECO's swaps and repair clear in its own timing but
-  which are not routed yet.
-- Each ECO routing runs the router over the whole block (about 25 minutes a
-  pass), however small the change.
+- Slew at TT and FF on the 80 loads of `u_out/net7449`, driven by one
+  BUFx10 of the fastest flavour (`signoff/pending`). It needs a second
+  driver. The ECO changes no wire, because an ECO that added buffers and
+  routed them again did not converge: the router takes the whole block
+  again (about 2.5 hours), stopped three times on DRT-1231 at an untouched
+  cell whose pin crosses a global-routing line, and its last attempt ended
+  with 1,442 markers, 13 of them shorts (runs/eco.rst). The fix belongs
+  before routing: repair at global route with a slew margin for this net's
+  wire, which needs the route stage again (about 2.5 hours).
+- Margins are thin: setup +2.4 ps at SS and hold +0.3 ps at FF.
+- The first scan input path (`scan_in[0]`) meets hold only through faster
+  flavours on its capture clock path; buffering long scan-chain wires and
+  scan ports at stitching would give it margin before routing.
 - Mutants that survive: two clock-gate enables in the softmax (power only),
   two NaN and mask terms in the softmax that no input makes visible at a port,
   and the scheduler's purge cycle, which only moves the restart after a
   stream error.
 - The cell count is 27% over the plan's estimate of 50,000; eight lanes would
   miss the throughput goal, so 16 stay (runs/trial_netlist.rst).
+- The clock-tree, routing and ECO stages each load the two timing corners
+  with the same few lines; they are not shared.
 
 ## Building
 
@@ -91,7 +97,7 @@ KLayout and Python 3 (standard library only).
 |---|---|
 | `.ci/run` | landing checks: model self-check and cases, `signoff run --only lock,design,bench,coverage,mutants`, synthesis to global placement, `signoff run --early`, floorplan and scan check |
 | `make place` | synthesis (ORFS), floorplan, power grid, scan, placement |
-| `make route`, `make eco`, `make finish` | clock trees, routing, ECO, fill, final database, GDS |
+| `make route`, `make eco`, `make finish` | clock trees, routing, ECO (threshold-voltage swaps), fill, final database, GDS |
 | `make routed_picture` | the metal of the final GDS as `doc/layout_routed.png` (KLayout's Python in `$PYTHON_EXE`) |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
 | `make checks` | the project's own checks: power ratios, output latency, SLVT share, scan shift, four-state |
