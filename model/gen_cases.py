@@ -282,6 +282,13 @@ def case_framing():
     case.add(config, records[:3], damaged=True)
     case.add(config, records[3:], damaged=True)
     case.clean(config)
+
+    # (g) at W=1 every step ends a row, so the Q(0) that arrives where Q(2)
+    # is expected finds a row in stage C, and must wait until it has left
+    single_config = (1, 1, 0, 3)
+    records = sequence_records(random_sequence(case.rng, 3), blocks=2)
+    case.add(single_config, records, damaged=True)
+    case.clean(single_config)
     return case
 
 

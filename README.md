@@ -53,7 +53,7 @@ in `doc/layout.png`.
 Closed: the specification, interface, integration notes and review table;
 the bit-exact model and its cases; the RTL of every unit at 16 lanes, frozen
 at 60dc264 (see the specification, RTL freeze); the testbench (eleven runs)
-with 27 of 30 and 18 of 20 mutants caught and full line coverage, run in CI;
+with 27 of 30 and 19 of 20 mutants caught and full line coverage, run in CI;
 constraints for `func` and `shift`; synthesis, floorplan, power grid, scan,
 placement; clock trees with the plain registers on a branch of their own
 (runs/clock_tree.rst); global and detailed routing with 0 violations
@@ -78,9 +78,9 @@ Open:
   flavours on its capture clock path; buffering long scan-chain wires and
   scan ports at stitching would give it margin before routing.
 - Mutants that survive: two clock-gate enables in the softmax (power only),
-  two NaN and mask terms in the softmax that no input makes visible at a port,
-  and the scheduler's purge cycle, which only moves the restart after a
-  stream error.
+  and two NaN and mask terms in the softmax that no input makes visible at a
+  port. The alpha operand's masked flag is never read, and a NaN score of an
+  unmasked key already makes the step's maximum NaN.
 - The cell count is 27% over the plan's estimate of 50,000; eight lanes would
   miss the throughput goal, so 16 stay (runs/trial_netlist.rst).
 - The clock-tree, routing and ECO stages each load the two timing corners
