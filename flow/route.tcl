@@ -94,9 +94,38 @@ set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 foreach cell $clock_gates {
   unset_dont_touch $cell
 }
+#
+# The repair also holds nets to 40 loads. On the routed database of route_2
+# the one slew miss left after the ECO was u_out/net7449, a BUFx10 driving 80
+# gates: its global routes read 181 ps at SS and 168 ps at FF, its extracted
+# wire (77 um, mostly M2 and M3, where each of the 80 pins brings its own
+# vias) 318 ps at SS and 342 ps at FF, so that no margin that the rest of the
+# block can bear would have caught it. Half the loads take the wire and the
+# pin load down together. The limit is the flow's; the SDC sets none, since
+# sign-off judges slew and capacitance.
+set_max_fanout 40 [current_design]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+repair_hold_passes 12
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+hold_endpoint_buffers 12 {global_route -start_incremental} \
+  {detailed_placement; global_route -end_incremental; estimate_parasitics -global_routing}
+
+# Setup and hold repair come after the first slew repair, and their buffers
+# and resized cells leave slew misses of their own: on route_2 the report
+# below listed three after repair (scan inputs behind hold buffers, 339 to
+# 345 ps at SS). A second slew and capacitance repair takes them. Hold at
+# FF then read 1.9 ps on the new global routes (scan inputs in u_score), so
+# it is repaired once more on those routes.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+global_route -start_incremental
 repair_hold_passes 12
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
