@@ -1,6 +1,46 @@
 ECO and sign-off on the routed database
 =======================================
 
+Sign-off of route_3's final database (runs signoff_route3 and signoff_pass)
+---------------------------------------------------------------------------
+
+Route_3 (commit 977e937, runs/routing.rst) holds nets to 40 loads and
+repairs slew a second time at global route. Extracted, its routed database
+met setup at SS by 19.0 ps, where route_2's had missed by 6.2 ps, and again
+missed hold only on the ``scan_in[0]`` port path (-33.0 ps at SS and
+-20.1 ps at FF), with slow pins at SS behind scan flops of the slowest
+flavour. One round of swaps (run eco_9) cleared both: 147 scan flops went
+to the L flavour for slew, and 9 swaps put the capture clock path of
+``u_stream_in/skid_data[13]`` one or two flavours faster::
+
+   routed, ss: worst setup slack 19.0 ps, setup TNS 0.0 ps, worst hold slack -33.0 ps
+   routed, ff: worst setup slack 325.0 ps, setup TNS 0.0 ps, worst hold slack -20.1 ps
+   threshold-voltage swaps, round 1: 156
+   misses after swap round 1: setup 0, hold 0, slew or capacitance 0, clock pins over 50 ps 0
+   after swap round 1, ss: worst setup slack 15.6 ps, setup TNS 0.0 ps, worst hold slack 0.3 ps
+   after swap round 1, ff: worst setup slack 325.0 ps, setup TNS 0.0 ps, worst hold slack 0.2 ps
+
+make then built the final database, GDS and views, and ``signoff run
+signoff/blaj_bsa.toml -j 8 --record`` judged them in full (run
+signoff_route3). Every check passed except that the pending row for
+electrical now covered nothing, which the command fails. With the row
+removed, the same database was judged again (run signoff_pass, ``-j 10
+--record``)::
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   slew 0 pins over at SS, TT and FF (worst 0.3200 ns at SS, 0.2439 ns at FF)
+   PASS  clocks, drc, lvs, gatesim (22 of 22), power (58.99 mW), ir (1.15%), mutants, ...
+   SIGNOFF PASS blaj_bsa: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The loads of the old ``u_out/net7449`` now hang on split nets and are no
+longer among the slowest pins; the worst slew at TT and FF is 234.5 and
+243.9 ps on ``u_score/_16421_/B``. Margins stay thin. Setup is +15.6 ps at
+SS, hold +0.16 ps at FF (``u_stream_in/kbank0_wdata[8]`` to the query
+buffer's ``wdata_in[8]``) and +0.28 ps at SS, and the worst slew at SS,
+on a scan input in the softmax, reads 0.3200 ns against the 0.32 ns limit.
+The project's own checks pass on this netlist (runs/own_checks.rst).
+
+
 Sign-off of the final database (run signoff_final, commit d3c3e7f)
 ------------------------------------------------------------------
 

@@ -130,7 +130,19 @@ On the final netlist
 --------------------
 
 ``make checks`` on the final database, netlist and TT parasitics that make
-builds (commit d3c3e7f, the database of run signoff_final)::
+builds from route_3 (commit 977e937, the database of run signoff_pass)::
+
+   PASS power: idle 2.636 mW (13.7%, limit 15%), quarter 6.459 mW (33.5%, limit 40%), sustained 19.299 mW
+   PASS latency: 12 cycles for every row (bound 14); workload 384 rows at 12; late 96 rows at 12; RTL
+   PASS slvt: 14047 of 72710 cells SLVT (19.32%, limit 25%); final.odb
+   PASS scan_shift: every chain shifts 96 bits at its length and polarity; final.v, Icarus, 112 s
+   PASS xcheck: unknown control outputs in 0 checks; RTL, Icarus, 115 s
+
+The chains hold 1,259 flops each on ``clk`` (1,258 in chain 6) and 55 on
+``pclk`` (chain 7).
+
+The same checks on the earlier final database (commit d3c3e7f, run
+signoff_final)::
 
    PASS power: idle 2.633 mW (13.7%, limit 15%), quarter 6.444 mW (33.5%, limit 40%), sustained 19.261 mW
    PASS latency: 12 cycles for every row (bound 14); workload 384 rows at 12; late 96 rows at 12; RTL

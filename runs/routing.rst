@@ -1,9 +1,58 @@
 Routing
 =======
 
-Two runs of ``make route`` stand here. route_1 (commit 341f504's tree) is
+Three runs of ``make route`` stand here. route_1 (commit 341f504's tree) is
 the first pass; route_2 (commit fcf73fd) takes the tree of run cts_plain
-(runs/clock_tree.rst) and the repairs that route_1's sign-off called for.
+(runs/clock_tree.rst) and the repairs that route_1's sign-off called for;
+route_3 starts from the same tree and adds a fanout limit and a second
+slew repair, for the one slew miss that route_2's sign-off left.
+
+Global route (run route_3)
+--------------------------
+
+route_2's final database failed sign-off's slew limit on the 80 loads of
+``u_out/net7449`` (323.5 ps at TT, 341.7 ps at FF), a BUFx10 placed by the
+resizer at placement. On global routes the same net read only 181 ps at SS
+and 168 ps at FF, so the 20% slew margin of the repair never saw it. Its
+routed wire is 77 um, 29 um on M2 and 42 um on M3, and each of its 80 pins
+brings a via stack, which the estimate leaves out. The driver's own output
+slew, extracted, is 16 ps. The wire and the pin load make the rest, so the
+net needs fewer loads rather than a stronger driver.
+
+The repair at global route now holds nets to 40 loads (``set_max_fanout``
+in the flow; the SDC sets no fanout limit). That split 117 nets and put
+1,039 buffers on 565 nets in all, against 876 on route_2, and setup before
+its repair read -297.6 ps instead of -50.3 ps. Setup repair then reached
++21.3 ps with 110 resized cells. Setup and hold repair leave slew misses of
+their own (route_2 kept three, on scan inputs behind hold buffers), so a
+second ``repair_design`` follows them: it put 37 buffers on 20 nets. Hold
+at FF, checked again on the new global routes, had a shortfall of 64.9 ps
+under the 12 ps margin, and one more hold pass closed it::
+
+   after repair, ss: worst setup slack 21.9 ps, setup TNS 0.0 ps, worst hold slack 16.1 ps
+   after repair, ff: worst setup slack 315.7 ps, setup TNS 0.0 ps, worst hold slack 12.0 ps
+   after repair: worst register clock-pin slew 43.8 ps at SS, 0 pins over 50 ps
+
+No pin is over the slew or capacitance limits on the global routes. The
+widest signal net left has 64 loads, and the largest scan-enable leaf 48.
+
+A first attempt of this run put the second hold pass inside the same
+incremental routing step as the slew repair, where it found nothing to
+repair, and hold at FF read 1.9 ps once the nets were routed again. It was
+stopped before detailed routing and the passes were separated.
+
+Detailed route (run route_3)
+----------------------------
+
+On 12 threads the router started from 15,250 markers after its first pass
+and reached none in seven (2,164, 1,463, 17, 6, 6, then 0), in 1 h 27 min
+at a peak of 30.0 GB. The whole stage took 1 h 42 min::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 15:39:47, elapsed time = 01:26:30, memory = 25438.85 (MB), peak = 29998.76 (MB)
+
+The result has 669,563 um of wire and 732,885 vias, and check_antennas
+finds nothing. Its extracted timing and the ECO are in runs/eco.rst.
 
 Global route (run route_2)
 --------------------------

@@ -20,3 +20,9 @@ eco_7,8678ee0,ECO (swaps only),0.0024,0.000,-0.0299,,,,
 signoff_eco7,8678ee0,sign-off of the final database,0.002427,,-0.020327,,0,10047.5,72471
 eco_8,d3c3e7f,ECO (swaps only),0.0024,0.000,0.0003,,,,
 signoff_final,d3c3e7f,sign-off of the final database,0.002427,,0.000326,,0,10047.5,72471
+global_route_3a,977e937,global route (draft repair order; stopped before detailed route),0.0219,0.000,0.0019,0,,,
+global_route_3,977e937,global route,0.0219,0.000,0.0120,0,,,
+route_3,977e937,detailed route,,,,0,0,,
+eco_9,977e937,ECO (swaps only),0.0156,0.000,0.0002,,,,
+signoff_route3,977e937,sign-off of the final database (with a stale pending row),0.015553,,0.000158,,0,10068.4,72710
+signoff_pass,977e937,sign-off of the final database (signoff/pending removed),0.015553,,0.000158,,0,10068.4,72710

@@ -6,41 +6,40 @@ west, walks each 16-row query block through the key blocks that an APB-set
 mask keeps (window, stride, global blocks, causal inside the diagonal), keeps
 an exact online softmax, and sends normalized BF16 rows on a 64-bit
 AXI4-Stream to the east. It is one flat level, `blaj_bsa`, on ASAP7 at
-850 MHz (1.176 ns) with seven SRAM macros and about 72,500 cells after
+850 MHz (1.176 ns) with seven SRAM macros and about 72,700 cells after
 the clock trees and repair, at 16 lanes.
 
 ![blaj_bsa routed: metal M2 to M7, supply straps outlined](doc/layout_routed.png)
 
 ## Targets and results
 
-**Not signed off: SIGNOFF OPEN, one check open.** make builds the final
-database, GDS and hand-off views from a clean checkout, and the full
-`signoff run` on them (run signoff_final, commit d3c3e7f) passes 27
-checks, among them slack (setup and hold at SS, TT and FF in both modes),
-clocks, DRC, LVS, the gate-level bench, IR drop and power. The one open
-check is electrical: 8 pins exceed the 320 ps slew limit at TT and 29 at
-FF, all loads of one net (`u_out/net7449`), listed in `signoff/pending`.
-The project's own checks pass on the final netlist. Figures are from the
-run named in the last column (runs/).
+**Signed off: SIGNOFF PASS.** make builds the final database, GDS and
+hand-off views from a clean checkout, and the full `signoff run` on them
+(run signoff_pass, on the database of commit 977e937) passes all 28
+checks that apply, among them slack (setup and hold at SS, TT and FF in
+both modes), electrical, clocks, DRC, LVS, the gate-level bench, IR drop
+and power. Nothing stands in `signoff/pending`. The project's own checks
+pass on the final netlist. Figures are from the run named in the last
+column (runs/).
 
 | target | specification | measured | where from |
 |---|---|---|---|
-| clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | met: +2.4 ps at SS, +229 ps at TT, +321 ps at FF, routed and extracted | `signoff run` on the final database (run signoff_final, d3c3e7f), runs/eco.rst |
-| hold | met at every corner, 8 ps uncertainty | met: +0.3 ps at FF, +1.2 ps at SS, +3.8 ps at TT | as above |
-| clock-pin slew | at most 60 ps at TT | 34.3 ps, no pin over | as above |
-| port skew | at most 58.8 ps | 39.3 ps | as above |
-| slew | at most 320 ps | **open**: 8 pins over at TT (323.5 ps) and 29 at FF (341.7 ps), loads of `u_out/net7449`; none at SS | as above |
+| clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | met: +15.6 ps at SS, +226.5 ps at TT, +318.4 ps at FF, routed and extracted | `signoff run` on the final database (run signoff_pass, 977e937), runs/eco.rst |
+| hold | met at every corner, 8 ps uncertainty | met: +0.16 ps at FF, +0.28 ps at SS, +2.4 ps at TT | as above |
+| clock-pin slew | at most 60 ps at TT | 36.2 ps, no pin over | as above |
+| port skew | at most 58.8 ps | 40.8 ps | as above |
+| slew | at most 320 ps | met: no pin over; worst 320.0 ps at SS (rounded), 234.5 ps at TT, 243.9 ps at FF | as above |
 | throughput | at most 1,075 cycles a pair | 1,030 | as above (bench) |
 | output latency | at most 14 cycles, the same for every row | 12 for all 384 rows of the workload and 96 of the late run | `make checks` (`scripts/latency.py` on RTL waveforms) |
-| idle power | at most 15% of sustained | 13.7% (2.633 of 19.261 mW) | `make checks` on the final netlist, TT, extracted (runs/own_checks.rst) |
-| quarter-load power | at most 40% of sustained | 33.5% (6.444 mW) | as above |
-| total power | (figure) | 58.96 mW with the macros' stated power | run signoff_final |
+| idle power | at most 15% of sustained | 13.7% (2.636 of 19.299 mW) | `make checks` on the final netlist, TT, extracted (runs/own_checks.rst) |
+| quarter-load power | at most 40% of sustained | 33.5% (6.459 mW) | as above |
+| total power | (figure) | 58.99 mW with the macros' stated power | run signoff_pass |
 | static IR drop | at most 3% a rail | 1.01% on VDD, 1.15% on VSS | as above |
-| SLVT share | at most 25% of cells | 19.31% (13,997 of 72,471) | `make checks` (`scripts/slvt.tcl`) on the final database |
-| cells | about 50,000 (ceiling 100,000) | 63,359 synthesized, 72,471 placed after the tree and repair | run signoff_final |
-| outline | about 2:1 at 54% | 232.4 x 118.8 um core (1.96:1), 60.2% utilization | run signoff_final |
+| SLVT share | at most 25% of cells | 19.32% (14,047 of 72,710) | `make checks` (`scripts/slvt.tcl`) on the final database |
+| cells | about 50,000 (ceiling 100,000) | 63,359 synthesized, 72,710 placed after the tree and repair | run signoff_pass |
+| outline | about 2:1 at 54% | 232.4 x 118.8 um core (1.96:1), 60.3% utilization | run signoff_pass |
 | scan | full scan, eight chains, chain 7 on `pclk` | 8,867 scan flops, 7 chains of 1,258 to 1,259 on `clk`, 55 on `pclk`; every chain shifts on the final netlist | `scripts/check_floorplan.tcl`, `make checks` (`scripts/scan_shift.sh`) |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 pass, electrical open | run signoff_final |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 pass | run signoff_pass |
 
 The picture at the top is the final GDS that make builds (`make routed_picture`,
 `scripts/gds_picture.py`): M2 dark blue, M3 vermilion, M4 green, M5 pink,
@@ -56,27 +55,26 @@ at 60dc264 (see the specification, RTL freeze); the testbench (eleven runs)
 with 27 of 30 and 19 of 20 mutants caught and full line coverage, run in CI;
 constraints for `func` and `shift`; synthesis, floorplan, power grid, scan,
 placement; clock trees with the plain registers on a branch of their own
-(runs/clock_tree.rst); global and detailed routing with 0 violations
-(runs/routing.rst); the ECO by threshold-voltage swaps, which meets setup
-and hold (runs/eco.rst); fill, GDS and the hand-off views from make; the
-full sign-off run with its record (runs/signoff.csv); the project's own
-checks on the final netlist, each seen to fail on a bad input
-(runs/own_checks.rst).
+(runs/clock_tree.rst); global and detailed routing with 0 violations, with
+nets held to 40 loads and a second slew repair at global route
+(runs/routing.rst); the ECO by threshold-voltage swaps, which meets setup,
+hold and slew (runs/eco.rst); fill, GDS and the hand-off views from make;
+the full sign-off run, SIGNOFF PASS, with its record (runs/signoff.csv);
+the project's own checks on the final netlist, each seen to fail on a bad
+input (runs/own_checks.rst).
 
-Open:
-- Slew at TT and FF on the 80 loads of `u_out/net7449`, driven by one
-  BUFx10 of the fastest flavour (`signoff/pending`). It needs a second
-  driver. The ECO changes no wire, because an ECO that added buffers and
-  routed them again did not converge: the router takes the whole block
-  again (about 2.5 hours), stopped three times on DRT-1231 at an untouched
-  cell whose pin crosses a global-routing line, and its last attempt ended
-  with 1,442 markers, 13 of them shorts (runs/eco.rst). The fix belongs
-  before routing: repair at global route with a slew margin for this net's
-  wire, which needs the route stage again (about 2.5 hours).
-- Margins are thin: setup +2.4 ps at SS and hold +0.3 ps at FF.
+Open (nothing that sign-off fails; weaknesses of the result):
+- Margins are thin. Setup is +15.6 ps at SS, hold +0.16 ps at FF and
+  +0.28 ps at SS, and the worst slew at SS, on a scan input in the softmax,
+  reads 320.0 ps against the 320 ps limit. Any change to the routed
+  database needs a new sign-off run.
 - The first scan input path (`scan_in[0]`) meets hold only through faster
   flavours on its capture clock path; buffering long scan-chain wires and
   scan ports at stitching would give it margin before routing.
+- The flow's wire estimate before routing reads much less resistance than
+  the extraction on nets with many pins on M2 and M3 (181 against 318 ps of
+  slew at SS on the net that failed route_2's sign-off). The fanout limit
+  covers that case, and the estimate itself is not recalibrated.
 - Mutants that survive: two clock-gate enables in the softmax (power only),
   and two NaN and mask terms in the softmax that no input makes visible at a
   port. The alpha operand's masked flag is never read, and a NaN score of an
@@ -118,5 +116,5 @@ KLayout and Python 3 (standard library only).
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/`, `Makefile` | synthesis settings and the Tcl stages from floorplan to GDS |
 | `scripts/` | floorplan check, power, latency, SLVT, scan shift and four-state checks |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configuration and locked limits; open items would stand in `signoff/pending`, which is empty and so absent |
 | `runs/` | table of runs and a record of each run that decided something |
