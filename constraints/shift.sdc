@@ -11,9 +11,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Hold scan_en high, so every scan flop takes SI and every clock gate is
-# open, which is the shift state this mode stands for.
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free, so its paths to the scan flops and clock
+# gates are timed with the 5 ns budget of the shift ports: it falls after the
+# last shift edge and must settle at every SE pin before the capture edge,
+# 10 ns later. The capture paths are timed at 10 ns as well.
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -58,10 +59,15 @@ set reset_inputs [get_ports {rst_n apb_presetn}]
 set_max_delay 1176 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
-# The clocks are asynchronous. Every crossing goes through a synchronizer or
-# is held data qualified by one, so it is bounded to one core period and has
-# no hold check.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# The clocks are asynchronous. Every crossing between registers goes through
+# a synchronizer or is held data qualified by one, so it is bounded to one
+# core period and has no hold check. The bounds start at the registers: the
+# scan enable, timed against clk, also reaches the pclk flops of chain 7, and
+# the tester drives both clocks from one edge in this mode, so that path
+# keeps its setup and hold checks at 10 ns.
+set clk_registers [all_registers -clock clk]
+set pclk_registers [all_registers -clock pclk]
+set_max_delay 1176 -ignore_clock_latency -from $clk_registers -to [get_clocks pclk]
+set_false_path -hold -from $clk_registers -to [get_clocks pclk]
+set_max_delay 1176 -ignore_clock_latency -from $pclk_registers -to [get_clocks clk]
+set_false_path -hold -from $pclk_registers -to [get_clocks clk]

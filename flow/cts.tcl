@@ -13,19 +13,10 @@ read_db [file join $stage_dir placed.odb]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# slow and fast corners
-# read_timing_views reads one corner, so each Liberty file that it reads is
-# filed under the corner being loaded. The macros have one view, read twice.
-# Functional mode alone is timed here: it times the scan paths' hold as
-# well, and shift runs at 10 ns.
-define_corners ss ff
-foreach {corner kit_corner} {ss SS ff FF} {
-  rename ::read_liberty ::read_liberty_any
-  proc ::read_liberty {file} "::read_liberty_any -corner $corner \$file"
-  read_timing_views $kit_corner
-  rename ::read_liberty {}
-  rename ::read_liberty_any ::read_liberty
-}
+# Functional mode alone is repaired here. Its hold paths are the shift
+# mode's, the scan enable's aside, which is a planned tree from the scan stage
+# and is judged on its own (shift_timing.tcl).
+source [file join [file dirname [info script]] corners.tcl]
 
 # The reset inputs have no input delay and are timed by their set_max_delay alone.
 set sta_input_port_default_clock 1
@@ -36,57 +27,6 @@ set_dont_use $dont_use_cells
 # Clock wires are estimated on M5, at about 19 ohm/um, where the platform's
 # average of 51 would make the tree deeper than it needs to be.
 set_wire_rc -clock -layer M5
-
-# A buffer tree by location: each level gathers its loads into squares of
-# the given pitch and drives each square from one buffer at its centre.
-proc buffer_tree {net_name levels} {
-  global block dbu
-  set loads {}
-  foreach pin [get_pins -of_objects [get_nets $net_name]] {
-    if {[sta::pin_direction $pin] ne "input"} {
-      continue
-    }
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    lappend loads [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  }
-  set level 0
-  foreach {pitch cell} $levels {
-    set groups [dict create]
-    foreach load $loads {
-      lassign $load pin x y
-      dict lappend groups "[expr {int($x / $pitch)}],[expr {int($y / $pitch)}]" $load
-    }
-    set loads {}
-    set index 0
-    dict for {key members} $groups {
-      set sum_x 0.0
-      set sum_y 0.0
-      set pins {}
-      foreach member $members {
-        lassign $member pin x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        lappend pins $pin
-      }
-      set x [expr {$sum_x / [llength $members]}]
-      set y [expr {$sum_y / [llength $members]}]
-      set name ${net_name}_tree_${level}_$index
-      set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
-        -buffer_name $name -net_name ${name}_net]
-      lappend loads [list [$buffer find_pin A] $x $y]
-      incr index
-    }
-    puts "$net_name: level $level, [dict size $groups] buffers of $cell"
-    incr level
-  }
-}
-
-# The scan enable reaches every flop from one port and is still unbuffered,
-# because functional mode holds it low. It gets a tree by location, four
-# levels from 6 um squares up, about 500 ps at SS, where the resizer's
-# repair strung chains of over 1 ns.
-buffer_tree scan_en {6 BUFx8_ASAP7_75t_R 24 BUFx12f_ASAP7_75t_R 72 BUFx16f_ASAP7_75t_R
-  1000 BUFx16f_ASAP7_75t_R}
 
 # Clock gates with many registers are cloned, at most 80 registers each, so
 # that their subtrees are about as deep as the others.

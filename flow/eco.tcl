@@ -7,7 +7,8 @@
 # attempt ended with 1,442 markers, among them 13 shorts on new nets, that
 # its later passes no longer worked on (runs/eco.rst). What the swaps leave
 # stands in eco.rpt, and the database goes on to finishing; sign-off judges
-# it.
+# it. Hold is met before routing, so no swap here touches the clock tree
+# for hold.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir libraries.tcl]
@@ -21,21 +22,17 @@ if {[info exists ::env(STAGE_DIR)]} {
 read_db [file join $stage_dir routed.odb]
 set block [ord::get_db_block]
 
-# slow and fast corners, read as in the clock tree stage
-define_corners ss ff
-foreach {corner kit_corner} {ss SS ff FF} {
-  rename ::read_liberty ::read_liberty_any
-  proc ::read_liberty {file} "::read_liberty_any -corner $corner \$file"
-  read_timing_views $kit_corner
-  rename ::read_liberty {}
-  rename ::read_liberty_any ::read_liberty
-}
+source [file join $flow_dir corners.tcl]
 set sta_input_port_default_clock 1
 set ::clock_tree_built 1
 read_sdc [file join $root_dir constraints func.sdc]
 
 set_routing_estimates
 set_dont_use $dont_use_cells
+
+# Slew is judged against nine tenths of the kit's 320 ps limit, so that no
+# pin of the extraction sits within a tenth of it.
+set_max_transition 288 [current_design]
 
 # Parasitics are extracted in a session of their own, because extraction
 # drops the router's patches from the database that it reads. The platform's
@@ -74,9 +71,10 @@ set report_file [file join $stage_dir eco.rpt]
 set report [open $report_file w]
 extract [file join $stage_dir routed.odb] [file join $stage_dir eco_routed.spef]
 report_timing_line $report "routed"
+puts $report "routed: [electrical_shares]"
 
 # What the routed database misses, on its extracted parasitics: setup at SS,
-# hold at FF, slew and capacitance limits, and register clock-pin slew over
+# hold at SS and FF, slew and capacitance limits, and register clock-pin slew over
 # 50 ps at SS (sign-off allows 60 ps at TT, which reads 1.05 to 1.1 times
 # less than SS).
 proc clock_pin_misses {} {
@@ -118,7 +116,6 @@ while {$misses && $round < 3} {
   }
   incr swaps [swap_for_setup $report]
   incr swaps [swap_for_hold $report]
-  incr swaps [swap_for_capture_clock $report]
   puts $report "threshold-voltage swaps, round $round: $swaps"
   set misses [find_misses $report "after swap round $round"]
   report_timing_line $report "after swap round $round"
@@ -129,8 +126,17 @@ while {$misses && $round < 3} {
 if {$misses} {
   puts "the swaps leave misses, listed in [file tail $report_file]"
 }
+puts $report "after the swaps: [electrical_shares]"
 close $report
 write_db [file join $stage_dir eco.odb]
+
+# shift mode on the extraction, one corner a session
+foreach corner {ss ff} {
+  exec env SHIFT_CORNER=$corner SHIFT_ODB=[file join $stage_dir eco.odb] \
+    SHIFT_SPEF=[file join $stage_dir eco_routed.spef] SHIFT_REPORT=$report_file \
+    openroad -no_init -threads $::env(THREADS) -exit [file join $flow_dir shift_timing.tcl] \
+    >@ stdout 2>@ stderr
+}
 report_checks -path_delay max -scenes ss -group_path_count 5 -format end >> $report_file
 report_checks -path_delay min -scenes ff -group_path_count 5 -format end >> $report_file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file

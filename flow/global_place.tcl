@@ -13,8 +13,8 @@ set sta_input_port_default_clock 1
 read_sdc_strict [file join $root_dir constraints func.sdc]
 set_routing_estimates
 
-# Functional sign-off holds scan_en low, and shift runs at 10 ns, so setup is
-# repaired with scan_en held. Hold repair after the tree leaves it free.
+# Functional mode holds scan_en low, and shift mode times it at 10 ns on its
+# own tree, so setup is repaired with scan_en held.
 set_case_analysis 0 [get_ports scan_en]
 
 set block [ord::get_db_block]
@@ -56,6 +56,18 @@ global_placement -density $density -timing_driven
 # chains by location
 set chains [stitch_scan_chains $block 7 10.8]
 eliminate_dead_logic
+
+# Two delay stages at each chain head, and one on each link longer than
+# two serpentine columns, which crosses clock leaves.
+scan_hold_delays $block $chains 2 21.6
+
+# The scan enable reaches every scan flop and clock gate from its south pin.
+# It gets a tree by location, four levels from 6 um squares up, about 500 ps
+# at SS, where the resizer's repair strung chains of over 1 ns. Shift mode
+# times it with a 5 ns budget.
+buffer_tree $block scan_en {6 BUFx8_ASAP7_75t_R 24 BUFx12f_ASAP7_75t_R 72 BUFx16f_ASAP7_75t_R
+  1000 BUFx16f_ASAP7_75t_R}
+
 buffer_ports
 global_connect
 

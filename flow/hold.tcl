@@ -1,4 +1,4 @@
-# Hold repair at the fast corner in bounded steps, and delay buffers beside
+# Hold repair at both corners in bounded steps, and delay buffers beside
 # the endpoints that the resizer leaves.
 #
 # At global route, with a 12 ps margin, the resizer's progress showed the
@@ -12,11 +12,13 @@
 # gets a buffer beside itself, on its own pin, so that a long wire stays
 # ahead of the buffer rather than behind it.
 
-# Endpoints under the margin at FF, with their slack, and their shortfall in all
+# Endpoints under the margin at SS or FF, each with its worse slack, and
+# their shortfall in all. After route_3 a scan input missed hold by 29.9 ps
+# at SS only, where these steps had looked at FF alone.
 proc hold_shortfalls {margin} {
   set ends {}
   set total 0.0
-  foreach path [find_timing_paths -path_delay min -scenes ff -slack_max $margin \
+  foreach path [find_timing_paths -path_delay min -slack_max $margin \
                   -group_path_count 100000 -endpoint_path_count 1] {
     set slack [get_property $path slack]
     lappend ends [list [get_property $path endpoint] $slack]

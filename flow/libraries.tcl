@@ -40,7 +40,8 @@ proc read_timing_views {corner} {
 
 # wire parasitics and layers for estimates before routing
 proc set_routing_estimates {} {
-  global platform_dir signal_layers clock_layers
+  global root_dir platform_dir signal_layers clock_layers
   source [file join $platform_dir setRC.tcl]
+  source [file join $root_dir flow wire_rc.tcl]
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 }

@@ -12,8 +12,8 @@ set sta_input_port_default_clock 1
 read_sdc_strict [file join $root_dir constraints func.sdc]
 set_routing_estimates
 
-# Functional sign-off holds scan_en low, and shift runs at 10 ns, so setup is
-# repaired with scan_en held. Hold repair after the tree leaves it free.
+# Functional mode holds scan_en low, and shift mode times it at 10 ns on its
+# own tree, so setup is repaired with scan_en held.
 set_case_analysis 0 [get_ports scan_en]
 
 set block [ord::get_db_block]

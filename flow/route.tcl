@@ -11,15 +11,7 @@ if {[info exists ::env(STAGE_DIR)]} {
 read_db [file join $stage_dir cts.odb]
 set block [ord::get_db_block]
 
-# slow and fast corners, read as in the clock tree stage
-define_corners ss ff
-foreach {corner kit_corner} {ss SS ff FF} {
-  rename ::read_liberty ::read_liberty_any
-  proc ::read_liberty {file} "::read_liberty_any -corner $corner \$file"
-  read_timing_views $kit_corner
-  rename ::read_liberty {}
-  rename ::read_liberty_any ::read_liberty
-}
+source [file join [file dirname [info script]] corners.tcl]
 set sta_input_port_default_clock 1
 set ::clock_tree_built 1
 read_sdc [file join $root_dir constraints func.sdc]
@@ -80,57 +72,66 @@ proc clock_pin_slews {} {
 }
 set report [open $report_file a]
 puts $report "before repair: [clock_pin_slews]"
+puts $report "before repair: [electrical_shares]"
 close $report
 
-# Repair on global-route parasitics: slew and capacitance with a fifth in
-# hand, since the routed database of 341f504 read 2,475 slew misses at SS
-# where its global routes read 1,334; setup with 20 ps and hold with 12 ps in
-# hand, since that database lost 11 ps of setup and 5 ps of hold from global
-# to detailed routing (hold.tcl tells how hold is repaired). Then the changed
-# nets are routed again.
+# Repair on global-route parasitics, with the margins that the wire
+# calibration on route_3 gives (runs/rc_correlation.rst): extraction read
+# up to 1.38 times the calibrated slew and 1.44 times the load, so slew and
+# capacitance keep 35% and 38% in hand, and no pin ends within a tenth of its
+# limit; hold lost up to 16 ps at a register from global route to
+# extraction, so hold keeps 16 ps at SS and FF together. Setup keeps 20 ps,
+# since the worst endpoint lost 11.6 ps. Then the changed nets are routed
+# again.
+set slew_margin 35
+set cap_margin 38
+set hold_margin 16
+
 # The clock gates are dont-touch from the tree stage; their enable nets can
 # only be buffered with that lifted, and it is set again after the repair.
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 foreach cell $clock_gates {
   unset_dont_touch $cell
 }
-#
+
 # The repair also holds nets to 40 loads. On the routed database of route_2
 # the one slew miss left after the ECO was u_out/net7449, a BUFx10 driving 80
 # gates: its global routes read 181 ps at SS and 168 ps at FF, its extracted
 # wire (77 um, mostly M2 and M3, where each of the 80 pins brings its own
-# vias) 318 ps at SS and 342 ps at FF, so that no margin that the rest of the
-# block can bear would have caught it. Half the loads take the wire and the
+# vias) 318 ps at SS and 342 ps at FF. Half the loads take the wire and the
 # pin load down together. The limit is the flow's; the SDC sets none, since
 # sign-off judges slew and capacitance.
 set_max_fanout 40 [current_design]
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
-repair_hold_passes 12
+repair_hold_passes $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
-hold_endpoint_buffers 12 {global_route -start_incremental} \
+hold_endpoint_buffers $hold_margin {global_route -start_incremental} \
   {detailed_placement; global_route -end_incremental; estimate_parasitics -global_routing}
 
-# Setup and hold repair come after the first slew repair, and their buffers
-# and resized cells leave slew misses of their own: on route_2 the report
-# below listed three after repair (scan inputs behind hold buffers, 339 to
-# 345 ps at SS). A second slew and capacitance repair takes them. Hold at
-# FF then read 1.9 ps on the new global routes (scan inputs in u_score), so
-# it is repaired once more on those routes.
+# Hold buffers drive wires of their own. On route_3 the last hold pass
+# came after the last slew repair, and its global routes read 315 ps of
+# slew at SS on a scan input behind one. So slew is repaired once more after
+# every hold pass, and only buffers beside their endpoints come after that.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_hold_passes 12
+repair_hold_passes $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
-hold_endpoint_buffers 12 {global_route -start_incremental} \
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+hold_endpoint_buffers $hold_margin {global_route -start_incremental} \
   {detailed_placement; global_route -end_incremental; estimate_parasitics -global_routing}
 foreach cell $clock_gates {
   set_dont_touch $cell
@@ -144,6 +145,7 @@ foreach corner {ss ff} {
     [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
 }
 puts $report "after repair: [clock_pin_slews]"
+puts $report "after repair: [electrical_shares]"
 close $report
 report_check_types -max_slew -max_capacitance -violators >> $report_file
 report_checks -path_delay max -scenes ss -group_path_count 5 -format end >> $report_file
@@ -151,6 +153,16 @@ report_checks -path_delay min -scenes ff -group_path_count 5 -format end >> $rep
 report_checks -path_delay max -scenes ss -fields {slew cap fanout} >> $report_file
 puts [exec head -12 $report_file]
 write_db [file join $stage_dir global_routed.odb]
+
+# shift mode on the same global routes, one corner a session
+file delete [file join $stage_dir route_shift.rpt]
+foreach corner {ss ff} {
+  exec env SHIFT_CORNER=$corner SHIFT_ODB=[file join $stage_dir global_routed.odb] \
+    SHIFT_REPORT=[file join $stage_dir route_shift.rpt] \
+    openroad -no_init -threads $::env(THREADS) -exit [file join [file dirname [info script]] shift_timing.tcl] \
+    >@ stdout 2>@ stderr
+}
+puts [exec grep "^shift mode" [file join $stage_dir route_shift.rpt]]
 
 if {[info exists ::env(GLOBAL_ONLY)]} {
   exit

@@ -38,12 +38,12 @@ proc swap_scan_flops {block scan_enable} {
 }
 
 # Column-wise serpentine order, so that neighbours in a chain are neighbours
-# on the die.
-proc serpentine_order {insts column_width} {
+# on the die. Locations are in database units, the column width in microns.
+proc serpentine_order {insts column_width dbu} {
   set keyed {}
   foreach inst $insts {
     lassign [$inst getLocation] x y
-    set column [expr {int($x / $column_width)}]
+    set column [expr {int($x / ($column_width * $dbu))}]
     lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
   }
   set sorted [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
@@ -107,7 +107,7 @@ proc stitch_scan_chains {block core_chains column_width} {
         lappend flops $inst
       }
     }
-    dict set domains $clock [serpentine_order $flops $column_width]
+    dict set domains $clock [serpentine_order $flops $column_width [$block getDbUnitsPerMicron]]
   }
 
   set scan_flops 0
@@ -136,4 +136,104 @@ proc stitch_scan_chains {block core_chains column_width} {
     incr index
   }
   return $chains
+}
+
+# A buffer tree by location: each level gathers its loads into squares of
+# the given pitch and drives each square from one buffer at its centre.
+proc buffer_tree {block net_name levels} {
+  set dbu [$block getDbUnitsPerMicron]
+  set loads {}
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  set level 0
+  foreach {pitch cell} $levels {
+    set master [[ord::get_db] findMaster $cell]
+    set groups [dict create]
+    foreach load $loads {
+      lassign $load iterm x y
+      dict lappend groups "[expr {int($x / $pitch)}],[expr {int($y / $pitch)}]" $load
+    }
+    set loads {}
+    set index 0
+    dict for {key members} $groups {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach member $members {
+        lassign $member iterm x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set x [expr {$sum_x / [llength $members]}]
+      set y [expr {$sum_y / [llength $members]}]
+      set name ${net_name}_tree_${level}_$index
+      set buffer [insert_cell $block $master $name [lmap member $members {lindex $member 0}] $x $y]
+      lappend loads [list [$buffer findITerm A] $x $y]
+      incr index
+    }
+    puts "$net_name: level $level, [dict size $groups] buffers of $cell"
+    incr level
+  }
+}
+
+# One buffer between a net and some of its loads, placed at x y in microns.
+# The loads must share one net.
+proc insert_cell {block master name iterms x y} {
+  set dbu [$block getDbUnitsPerMicron]
+  set old_net [[lindex $iterms 0] getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$buffer findITerm A] connect $old_net
+  [$buffer findITerm Y] connect $new_net
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Hold delay at stitching. A scan input has no minimum input delay and is
+# timed from the mean clock arrival, so the head of each chain gets a short
+# delay chain beside its first flop. A link between flops far apart joins
+# two clock leaves whose arrivals differ, and its wire is long, so it gets
+# one buffer beside the scan input at its far end, where a later hold buffer
+# would otherwise sit behind the wire.
+proc scan_hold_delays {block chains head_stages link_length} {
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set heads 0
+  set links 0
+  set count 0
+  foreach chain $chains {
+    set previous ""
+    foreach flop $chain {
+      lassign [[$flop findITerm SI] getAvgXY] found x y
+      set x [expr {double($x) / $dbu}]
+      set y [expr {double($y) / $dbu}]
+      if {$previous eq ""} {
+        for {set stage 0} {$stage < $head_stages} {incr stage} {
+          insert_cell $block $master scan_hold_$count [list [$flop findITerm SI]] $x $y
+          incr count
+        }
+        incr heads
+      } else {
+        lassign [[$previous findITerm QN] getAvgXY] found from_x from_y
+        set length [expr {(abs($from_x / double($dbu) - $x) + abs($from_y / double($dbu) - $y))}]
+        if {$length > $link_length} {
+          insert_cell $block $master scan_hold_$count [list [$flop findITerm SI]] $x $y
+          incr count
+          incr links
+        }
+      }
+      set previous $flop
+    }
+  }
+  puts [format "scan hold delays: %d chain heads of %d stages, %d links over %.0f um, %d buffers" \
+    $heads $head_stages $links $link_length $count]
 }
