@@ -154,3 +154,156 @@ The first run of these on the final netlist failed power and scan_shift:
 the ECO had swapped a clock gate to the SLVT flavour, and the
 simulation models (``scripts/sim_models.sh``) held a clock gate of the RVT
 flavour only. The script now writes one for each flavour.
+
+Power of the sign-off command and of make power
+-----------------------------------------------
+
+Both tools report the power of the final database of 977e937 at the typical
+corner (the kit's TT Liberty of the three flavours, 0.7 V and 25 C, with TT
+parasitics) from a zero-delay Verilator simulation of the final netlist.
+Neither counts glitches, because both count a net at most once per time step.
+They differ in what they add up and over which cycles:
+
+- The sign-off command (run signoff_pass, ``power/`` and ``report.json`` of
+  its output folder) takes the whole workload run, from time 0 to 102.76 us
+  (87,384 clk cycles with reset, configuration, both sequences and the
+  closing checks), because the configuration sets no window. It adds every
+  instance, macros included, and then the macros' stated power from the
+  limits (3.0 mW for each of the four 256x128 macros, 1.2 mW for each of the
+  three two-port macros, 15.6 mW in all).
+- ``make power`` takes standard cells only, as the specification defines the
+  ratios, over a 4,096-cycle window of each run. The sustained window lies
+  in the first sequence once its first three blocks have passed, so every
+  block in it has four pairs.
+
+The sign-off total of 58.99 mW is therefore 19.55 mW of standard cells,
+23.85 mW from the macros' own Liberty models (almost all of it internal
+power of the memory models) and the stated 15.6 mW. Its internal, switching
+and leakage figures (33.60, 8.68 and 1.11 mW) sum every instance, so they
+include the macros' Liberty power. The 43.4 mW left once the stated macro
+power is taken off is not a standard-cell figure, and the two tools agree
+on the cells to within 2%.
+
+Breakdown, in mW. The sign-off columns are the instances of its
+``power/instances.tsv``, grouped as its clock session groups them (registers
+from ``all_registers``, the clock network from every cell that drives a
+clock, macros by cell). The ``make power`` columns are the sustained run of
+power_final_2 below, whose OpenSTA groups are the same on this design.
+
+================= ======== ========= ======= ====== ======== ========= ======= ======
+\                 sign-off, signoff_pass             make power, power_final_2
+----------------- --------------------------------- ---------------------------------
+group             internal switching leakage total  internal switching leakage total
+================= ======== ========= ======= ====== ======== ========= ======= ======
+clock network     2.364    1.904     0.001   4.269  2.393    1.924     0.001   4.318
+registers         4.207    1.512     0.004   5.723  4.222    1.484     0.004   5.710
+combinational     4.148    5.207     0.202   9.557  3.918    4.986     0.208   9.113
+standard cells    10.719   8.623     0.207   19.549 10.533   8.395     0.213   19.141
+macros, Liberty   22.883   0.061     0.902   23.846 22.883   0.000     0.902   23.786
+macros, stated                               15.600                            none
+total             33.602   8.684     1.109   58.995 33.417   8.395     1.116   42.927
+================= ======== ========= ======= ====== ======== ========= ======= ======
+
+To find where the cell figures part, we loaded the final database in
+OpenROAD once for each mix of the two set-ups and summed
+``sta::instance_power`` over the groups above (run power_compare, a scratch
+script that is not kept). The sign-off set-up in that session gave its
+clock and register figures exactly, and its cells to 0.003 mW. Each step
+below changes one thing, starting from ``make power`` as it was.
+
+========================================================= ============= ========
+set-up                                                    cells (mW)    change
+========================================================= ============= ========
+``make power`` before the change (power_final_1)          19.299
+clocks propagated instead of ideal                        19.141        -0.158
+whole workload run instead of the sustained window        19.499        +0.358
+sign-off's database export, extraction and port loads     19.496        -0.002
+sign-off's copies of the macro models                     19.546        +0.050
+sign-off command, signoff_pass                            19.549        +0.003
+========================================================= ============= ========
+
+The window is the largest part. Over the whole run the cells take 0.36 mW
+(1.9%) more than in the sustained window, mostly in the PV unit (+0.24 mW)
+and the output unit (+0.21 mW). In the first blocks of a sequence a row has
+only one to three key blocks, so rows end and are normalized and sent more
+often (384 rows in 1,344 steps over the run, against 16 rows in 64 steps in
+the window). We keep the window, because it is steady full load and, being
+the lower figure, the stricter base for the ratios. Against the whole-run
+figure the ratios would be 13.3% and 32.8%. The activity itself agrees: the
+VCD of the whole run from the trace wrapper (``+trace_from_ns=0
++trace_cycles=87380``) gives 19.654 mW where the sign-off command's own
+count of the same run gives 19.653 mW, both with ideal clocks.
+
+The clocks were a fault of ``make power``. It read the functional SDC
+without a built tree, so the clocks stayed ideal, and OpenSTA then computes
+the internal power of every clock-network pin at the ideal clock's
+transition, which is zero because the SDC sets none. The tree buffers and
+the register clock pins were taken at zero slew, which overstated them by
+0.16 mW. With a transition of 18 ps set on the ideal clocks the figure came
+within 0.03 mW of the propagated one, which confirms the cause.
+``scripts/power.tcl`` now propagates the clocks when the ``clk`` port drives
+a single load, the root buffer of the tree. Before clock tree synthesis (703
+loads on the placed database) the clocks stay ideal, as before.
+
+The sign-off command reads its own copies of the three macro models, in
+which the arc from ``clk`` to ``rd_out`` is combinational instead of
+``rising_edge``. The slews on the read-data nets change with it, and with
+them the internal power of the registers and logic behind the macros.
+``make power`` keeps the kit's models. The last 0.003 mW, all of it
+combinational switching, was not traced. Leakage is counted by both and
+comes to about 0.21 mW of cells.
+
+``make power`` also left 1,036 of 244,710 pins without VCD activity. The
+VCD reader takes a bracket in a scope name for a bus index, so it matched
+none of the 512 tree buffers of the gated entry clocks (names such as
+``clkbuf_0_u_out/buffer[0].entry_clk``). OpenSTA propagated their activity
+through the buffers from the gate outputs, which gave exactly the same
+power, so no figure moved. ``scripts/power.sh`` now escapes the brackets in
+the VCD's scope names, and 244,698 pins are annotated. The 12
+left are the two reset inverters and eight tie cells, which the Verilator
+trace does not hold. Their power is about 0.01 uW.
+
+Runs and commands. power_final_1 and power_final_2 are ``make -f
+scripts/checks.mk power CHECKS=<scratch folder> CHECK_JOBS=4`` on the
+default final views (``build/blaj_bsa/final.odb``, ``final.v`` and
+``final_tt.spef``), before and after the script change. power_final_1
+repeated the figures of the run on the final netlist above to the last
+digit.
+
+========================= ======================= =======================
+figure                    power_final_1           power_final_2
+========================= ======================= =======================
+idle                      2.636 mW (13.7%)        2.592 mW (13.5%)
+quarter load              6.459 mW (33.5%)        6.390 mW (33.4%)
+sustained                 19.299 mW               19.141 mW
+pins from the VCD         243,674 of 244,710      244,698 of 244,710
+clocks                    ideal                   propagated
+========================= ======================= =======================
+
+::
+
+   PASS power: idle 2.592 mW (13.5%, limit 15%), quarter 6.390 mW (33.4%, limit 40%), sustained 19.141 mW; TT, standard cells, final.odb, parasitics from final_tt.spef, propagated clocks
+
+Both ratios still meet their limits on the corrected base.
+
+The changed script was run once on a bad input (run power_negative): the
+final netlist with the enables of the 14 pipeline-stage gates of the PV,
+score and output units tied high (29 clock-gate instances, with the clones
+in the final netlist), through the same make target with ``NETLIST``
+pointed at the copy::
+
+   FAIL power: idle 6.386 mW (32.4%, limit 15%), quarter 9.359 mW (47.5%, limit 40%), sustained 19.711 mW; TT, standard cells, final.odb, parasitics from final_tt.spef, propagated clocks
+
+A first attempt also tied high the two softmax gates that the power case
+of ``scripts/negative_checks.sh`` ties. The trace wrapper's gate-activity
+check then stopped every run first (``gate activity: u_softmax.u_l_gate
+gave an edge while stage B has held no step since reset``), so the result
+line named the bench failure and not the idle ratio. That power case, which
+expects the idle ratio line, must therefore leave the two softmax gates out.
+
+Not done: no timed simulation was run, so glitch power is in neither
+figure, and the combinational share (9.1 to 9.6 mW) is a lower bound. The
+changed script was not run on the placed database that
+``scripts/negative_checks.sh`` uses, where the clocks stay ideal. The
+sustained window was not moved into the second sequence, so the variation
+between windows of steady load is not known.

@@ -42,6 +42,12 @@ for run in idle quarter workload; do
   grep '^TRACE' "$work/$run.log" | sed "s/^/$run: /"
   first=$(grep -m1 '^BENCH FAIL' "$work/$run.log" | sed 's/^BENCH FAIL: //')
   [ -n "$first" ] && failures="$failures${failures:+, }$run ($first)"
+
+  # The VCD reader takes a bracket in a scope name for a bus index, so the tree
+  # buffers of the gated entry clocks (clkbuf_0_u_out/buffer[0].entry_clk) would
+  # match no instance and get propagated activity. Escape the brackets.
+  sed -i '1,/^\$enddefinitions/{/^ *\$scope module .*[][]/s/[][]/\\&/g}' "$work/$run.vcd" \
+    || verdict "FAIL power: the scope names of $work/$run.vcd cannot be escaped"
   vcds="$vcds $work/$run.vcd"
 done
 sim_seconds=$(( $(date +%s) - start ))

@@ -4,14 +4,7 @@ set quarter_limit_pct 40.0
 set checks_dir $::env(CHECKS)
 set result [file join $checks_dir power.txt]
 
-proc verdict {line} {
-  global result
-  puts $line
-  set handle [open $result w]
-  puts $handle $line
-  close $handle
-  exit [expr {[string match PASS* $line] ? 0 : 1}]
-}
+source [file join [file dirname [info script]] verdict.tcl]
 
 set odb $::env(ODB)
 set spef $::env(SPEF)
@@ -37,6 +30,12 @@ if {[catch {
   foreach macro {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} {
     read_liberty [file join $lib_dir $macro.lib]
   }
+
+  # Once the tree is built, the clk port drives its root buffer alone. With
+  # ideal clocks the power engine would take the clock's zero transition at
+  # every tree and register clock pin, so the clocks are propagated.
+  set clock_loads [get_pins -of_objects [get_nets clk] -filter "direction == input"]
+  set ::clock_tree_built [expr {[llength $clock_loads] == 1}]
   read_sdc [file join $::env(ROOT) constraints func.sdc]
 } message]} {
   verdict "FAIL power: the design cannot be loaded: $message"
@@ -51,7 +50,8 @@ if {[file exists $spef]} {
   estimate_parasitics -placement
   set wires "no SPEF, parasitics estimated from placement"
 }
-puts "power: $wires"
+set clocks [expr {$::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
+puts "power: $wires, $clocks"
 
 # one run a VCD, in the order idle, quarter, workload
 set figures {}
@@ -96,9 +96,9 @@ if {$sustained <= 0.0} {
 }
 set idle_pct [expr {100.0 * [dict get $figures idle] / $sustained}]
 set quarter_pct [expr {100.0 * [dict get $figures quarter] / $sustained}]
-set summary [format "idle %.3f mW (%.1f%%, limit %.0f%%), quarter %.3f mW (%.1f%%, limit %.0f%%), sustained %.3f mW; TT, standard cells, %s, %s" \
+set summary [format "idle %.3f mW (%.1f%%, limit %.0f%%), quarter %.3f mW (%.1f%%, limit %.0f%%), sustained %.3f mW; TT, standard cells, %s, %s, %s" \
   [dict get $figures idle] $idle_pct $idle_limit_pct [dict get $figures quarter] $quarter_pct $quarter_limit_pct \
-  $sustained [file tail $odb] $wires]
+  $sustained [file tail $odb] $wires $clocks]
 if {[info exists ::env(BENCH_FAILURE)] && $::env(BENCH_FAILURE) ne ""} {
   verdict "FAIL power: $::env(BENCH_FAILURE); $summary"
 }

@@ -2,14 +2,7 @@
 set limit_pct 25.0
 set result [file join $::env(CHECKS) slvt.txt]
 
-proc verdict {line} {
-  global result
-  puts $line
-  set handle [open $result w]
-  puts $handle $line
-  close $handle
-  exit [expr {[string match PASS* $line] ? 0 : 1}]
-}
+source [file join [file dirname [info script]] verdict.tcl]
 
 set odb $::env(ODB)
 if {![file exists $odb]} {
