@@ -9,9 +9,12 @@ root=$PWD
 unset MAKEFLAGS MFLAGS MAKELEVEL
 export CHECK_JOBS=${CHECK_JOBS:-4}
 python=/usr/bin/python3
-negative=build/negative
+# NEGATIVE_DIR is a folder relative to the checkout.
+negative=${NEGATIVE_DIR:-build/negative}
 placed_odb=build/blaj_bsa/placed.odb
 placed_netlist=build/checks/netlist/placed.v
+final_odb=build/blaj_bsa/final.odb
+views=${NEGATIVE_VIEWS:-build/views}
 limit=${NEGATIVE_TIMEOUT:-3600}
 mkdir -p "$negative"
 
@@ -252,6 +255,8 @@ EOF
 # Tying every enable high is no power fault, because most gates are also the
 # load enables of their registers and the bench fails first. These stages
 # carry their valid beside them, so their registers may load on every edge.
+# The two softmax gates that the bench watches for edges are left out, since
+# the bench would then fail first.
 power() {
   local work=$negative/power start
   mkdir -p "$work"
@@ -263,7 +268,7 @@ import sys
 gates = ("u_pv/u_lane_gate", "u_pv/u_scale1_gate", "u_pv/u_tree_gate", "u_pv/u_scale2_gate",
          "u_pv/u_sum_gate", "u_pv/u_scale3_gate", "u_pv/u_add_gate", "u_pv/u_magnitude_gate",
          "u_pv/u_normalize_gate", "u_pv/u_result_gate", "u_score/u_product_gate", "u_score/u_partial_gate",
-         "u_out/u_product_gate", "u_out/u_normal_gate", "u_softmax/u_fma/u_product_gate", "u_softmax/u_l_gate")
+         "u_out/u_product_gate", "u_out/u_normal_gate")
 text = open(sys.argv[1], encoding="ascii").read()
 for gate in gates:
     begin = text.index(f"\\{gate}/u_icg ")
@@ -283,14 +288,88 @@ EOF
     '^FAIL power: idle [0-9.]+ mW \((15\.[1-9]|1[6-9]\.[0-9]|[2-9][0-9]\.[0-9]|[1-9][0-9]{2}\.[0-9])%, limit 15%\)'
 }
 
-check_numbers
-gen_cases
-check_floorplan
-slvt
-xcheck
-scan_shift
-latency
-power
+# hand-off abstract, one west stream pin moved to the east edge
+view_check_lef() {
+  local work=$negative/view_check_lef start
+  mkdir -p "$work"
+  need $final_odb "$views/blaj_bsa.lef" > "$work/prepare.log" || { cannot_run view_check "$(cat "$work/prepare.log")"; return; }
+  $python - "$views/blaj_bsa.lef" "$work/pin_moved.lef" <<'EOF' > "$work/prepare.log" 2>&1 \
+    || { cannot_run view_check "see $work/prepare.log"; return; }
+import re
+import sys
+lines = open(sys.argv[1], encoding="ascii").read().split("\n")
+width = next(float(line.split()[1]) for line in lines if line.strip().startswith("SIZE "))
+begin = lines.index("  PIN s_axis_tdata[17]")
+end = lines.index("  END s_axis_tdata[17]")
+moved = 0
+for index in range(begin, end):
+    found = re.match(r"(\s+RECT\s+)(\S+) (\S+) (\S+) (\S+) ;", lines[index])
+    if found:
+        left, bottom, right, top = (float(value) for value in found.groups()[1:])
+        assert left == 0.0, lines[index]
+        lines[index] = f"{found.group(1)}{width - right:.4f} {bottom:.4f} {width:.4f} {top:.4f} ;"
+        moved += 1
+assert moved > 0
+open(sys.argv[2], "w", encoding="ascii").write("\n".join(lines))
+EOF
+
+  start=$(date +%s)
+  timeout "$limit" make --no-print-directory -f scripts/checks.mk view_check CHECKS="$work" VIEW_PARTS=lef \
+    ODB=$final_odb LEF="$work/pin_moved.lef" > "$work/run.log" 2>&1
+  judge view_check $(( $(date +%s) - start )) "$(cat "$work/view_check.txt" 2>/dev/null)" \
+    '^FAIL view_check: lef: [0-9]+ faults, s_axis_tdata\[17\] on the east edge, planned west'
+}
+
+# slow timing model, the setup arc of one west stream input 50 ps late
+view_check_liberty() {
+  local work=$negative/view_check_liberty start
+  mkdir -p "$work"
+  need $final_odb "$views/blaj_bsa_ss.lib" > "$work/prepare.log" || { cannot_run view_check "$(cat "$work/prepare.log")"; return; }
+  $python - "$views/blaj_bsa_ss.lib" "$work/arc_late.lib" <<'EOF' > "$work/prepare.log" 2>&1 \
+    || { cannot_run view_check "see $work/prepare.log"; return; }
+import re
+import sys
+lines = open(sys.argv[1], encoding="ascii").read().split("\n")
+index = lines.index('    pin("s_axis_tdata[5]") {')
+while "timing_type : setup_rising;" not in lines[index]:
+    index += 1
+while "values(" not in lines[index]:
+    index += 1
+found = re.match(r'(\s+values\(")(\S+)("\);)', lines[index])
+lines[index] = f"{found.group(1)}{float(found.group(2)) + 50.0:.5f}{found.group(3)}"
+open(sys.argv[2], "w", encoding="ascii").write("\n".join(lines))
+EOF
+
+  start=$(date +%s)
+  timeout "$limit" make --no-print-directory -f scripts/checks.mk view_check CHECKS="$work" VIEW_PARTS=ss \
+    ODB=$final_odb LIBERTY_ss="$work/arc_late.lib" > "$work/run.log" 2>&1
+  judge view_check $(( $(date +%s) - start )) "$(cat "$work/view_check.txt" 2>/dev/null)" \
+    '^FAIL view_check: ss: 1 arcs apart, setup s_axis_tdata\[5\] rise against clk: model -?[0-9.]+, flat'
+}
+
+# clock insertion, the slow corner's parasitics missing
+clock_insertion() {
+  local work=$negative/clock_insertion start
+  mkdir -p "$work"
+  need $final_odb > "$work/prepare.log" || { cannot_run clock_insertion "$(cat "$work/prepare.log")"; return; }
+  rm -f "$work/missing.spef"
+
+  start=$(date +%s)
+  timeout "$limit" make --no-print-directory -f scripts/checks.mk clock_insertion CHECKS="$work" CLOCK_CORNERS=ss \
+    ODB=$final_odb SPEF_ss="$work/missing.spef" > "$work/run.log" 2>&1
+  judge clock_insertion $(( $(date +%s) - start )) "$(cat "$work/clock_insertion.txt" 2>/dev/null)" \
+    '^FAIL clock_insertion: ss: .*missing\.spef not found'
+}
+
+# every case, or those named on the command line
+for case in ${*:-check_numbers gen_cases check_floorplan slvt xcheck scan_shift latency power \
+  view_check_lef view_check_liberty clock_insertion}; do
+  if declare -F "$case" > /dev/null; then
+    $case
+  else
+    cannot_run "$case" "no such case"
+  fi
+done
 
 echo "negative checks: $caught caught, $missed missed, $(( $(date +%s) - started )) s"
 [ $missed -eq 0 ]

@@ -75,10 +75,17 @@ Open (nothing that sign-off fails; weaknesses of the result):
   the extraction on nets with many pins on M2 and M3 (181 against 318 ps of
   slew at SS on the net that failed route_2's sign-off). The fanout limit
   covers that case, and the estimate itself is not recalibrated.
-- Mutants that survive: two clock-gate enables in the softmax (power only),
-  and two NaN and mask terms in the softmax that no input makes visible at a
-  port. The alpha operand's masked flag is never read, and a NaN score of an
-  unmasked key already makes the step's maximum NaN.
+- Mutants that survive the sign-off's mutant check: two NaN and mask terms in
+  the softmax that no input makes visible at a port (the alpha operand's
+  masked flag is never read, and a NaN score of an unmasked key already makes
+  the step's maximum NaN), and two clock-gate enables in the softmax, those
+  of the normalizer l and of the product register of its update, which
+  change power alone. The bench may only use the ports, so it cannot see
+  those two. The trace wrapper `tb/trace_top.sv`, which the power and
+  latency checks run, counts the edges of both gates against the steps of
+  stage B. Replayed on the sign-off's mutated design, it fails on the l
+  enable's mutant in all eleven runs and on the product enable's mutant in
+  the ten that hold a step (all but idle), and passes with no mutant on.
 - The cell count is 27% over the plan's estimate of 50,000; eight lanes would
   miss the throughput goal, so 16 stay (runs/trial_netlist.rst).
 - The clock-tree, routing and ECO stages each load the two timing corners
