@@ -5,73 +5,187 @@ Blaj-BSA is placed once in every compute tile, 64 times on the die. Its west
 edge faces the tile's KV stream buffer, its east edge the head-reduction
 block, and its north edge the APB bus. Port and register behaviour is
 specified in *Blaj-BSA interface*, and these notes cover what the chip team
-needs to connect, time and power the block.
+needs to place, connect, time and power the block.
+
+Figures below come from the final database of commit 977e937. Sign-off
+figures are from run signoff_pass. The power, latency and scan figures are
+from ``make checks`` on that database (recorded in *Own checks on bad
+inputs*, section On the final netlist), and the view and clock figures from
+the checks ``view_check`` and ``clock_insertion`` of ``make checks`` on the
+same database, with the views that ``make views`` writes from it.
+
+Placement in the tile
+---------------------
+
+The block is 236.736 x 123.12 um, and its core sits 2.16 um inside that
+outline on every side. It is signed off in orientation R0 only. Data flows
+west to east, and the pins are placed for it:
+
+=========== ========= ======== ===================================== =====================
+edge        layer     pins     ports                                 span along the edge
+=========== ========= ======== ===================================== =====================
+west        M4        134      ``s_axis_*``                          y 51.9 to 64.7 um
+east        M4        68       ``m_axis_*``                          y 58.4 to 64.8 um
+north       M5        81       ``apb_*``, ``clk``, ``rst_n``         x 107.8 to 119.8 um
+south       M5        17       ``scan_*``                            x 87.5 to 118.8 um
+=========== ========= ======== ===================================== =====================
+
+A mirrored copy would put the input stream on the east edge, so the tile
+must not flip the block. Signals route on M2 to M7 inside the block, and its
+LEF obstructs M1 to M9 and the implant layers over the whole outline, apart
+from one routing pitch round each pin. We keep a 2 um placement halo round
+our own macros, and the tile should keep the same halo round the block, so
+that no tile cell abuts the block's obstructed implant layers.
+
+The block takes power from above. Its supply pins are the straps of its top
+two layers, 1.6 um wide at a 10.8 um pitch:
+
+====== ============================ ============================ ===============
+layer  ``VSS``                      ``VDD``                      extent
+====== ============================ ============================ ===============
+M9     22 straps, x = 4.06 + 10.8k  21 straps, x = 7.66 + 10.8k  y 2.151 to
+       um (left edges)              um                           120.969 um
+M8     11 straps, y = 4.06 + 10.8k  11 straps, y = 7.66 + 10.8k  x 2.16 to
+       um (bottom edges)            um                           234.576 um
+====== ============================ ============================ ===============
+
+The tile grid meets the M9 straps from the Pad layer through V9. It cannot
+run its own M9 across the block except exactly over a strap of the same net,
+because the LEF obstructs M9 everywhere else.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/views/`` from the final
+database of ``make signoff``. None of them is committed.
+
+==================================== ==================================================
+file                                 what it is for
+==================================== ==================================================
+``blaj_bsa.gds``                     layout for the tile's GDS merge. The seven macros
+                                     are abstracts with no layout, so the memories'
+                                     own GDS must be merged at the top.
+``blaj_bsa.lef``                     abstract for placement and routing: pins on their
+                                     edges and layers, ``VDD`` and ``VSS`` on M8 and
+                                     M9, obstructions
+``blaj_bsa_ss.lib``,                 timing models of the functional mode at SS (setup)
+``blaj_bsa_ff.lib``                  and FF (hold), each written in a session of its
+                                     own
+``blaj_bsa.v``                       final netlist, for flat timing, gate-level
+                                     simulation and the tile's LVS
+``blaj_bsa_ss.spef``,                parasitics of the final layout, for flat timing.
+``blaj_bsa_tt.spef``,                ASAP7 has one set of extraction rules, so the three
+``blaj_bsa_ff.spef``                 files hold the same values.
+``blaj_bsa_func.sdc``,               the block's constraints of both modes, with the port
+``blaj_bsa_shift.sdc``               budgets below. They source the sign-off tool's
+                                     ``sdc.tcl``, which places the budgets at the mean
+                                     clock arrival.
+==================================== ==================================================
+
+The abstract is written by ``write_abstract_lef -bloat_occupied_layers``,
+which covers each occupied layer from edge to edge, the block's own pins
+too. A router at the top then finds no access to those pins (DRT-0073), so
+``flow/views.tcl`` rewrites each obstruction of a pin layer with every pin
+shape left free and one routing pitch round it. The supply pins on M8 and
+M9 come out of the abstract writer complete and need no change.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by ``write_timing_model`` from the final database and
+its own corner's parasitics, with the functional constraints less their port
+drivers and loads. The arcs have these conventions, which the top's timing
+must follow:
+
+- Every arc counts from the block's pin with a sharp edge. The top adds its
+  own driver's delay, and the clock's arrival at ``clk`` or ``apb_pclk``.
+- The block's clock insertion is inside the setup and hold arcs, so a setup
+  arc is usually negative. The clock pins also carry
+  ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, for the tile's
+  tree.
+- There is no on-chip variation, uncertainty or port delay in the arcs. The
+  top applies its own.
+- Setup and hold arcs are scalar. A slow edge at a pin is not in them.
+- Each output has one clock-to-output table over its load, the latest
+  arrival. The timer reads it at the net's load plus the pin's own
+  capacitance.
+- An arc of a reset input, where the model has one, comes from the block's
+  crossing bound and means nothing at the top, which gives the resets no
+  input delay.
+
+The ``view_check`` check compares every arc of each model with flat timing of
+the final database at that corner, set up as the model was written (clocks
+and case analysis of the functional mode, sharp edges at the pins, no
+derate, uncertainty or exception, 4 fF on the outputs). For an input it
+takes the worst path from the port at time 0 to a register or macro of each
+clock, so the flat setup arc is the data arrival less the capture clock's
+latency plus the setup time, exactly as ``write_timing_model`` forms it. For
+an output it takes the latest arrival from the clock edge. A setup or hold
+arc must agree to 1 ps, since both sides time the same paths from the same
+edges. A clock-to-output must agree to 2 ps, because the timer interpolates
+the table linearly between its load points and the model lumps the port
+net's wire at its driver. It also compares the LEF's pins with the netlist's
+ports, their edges with the floorplan's ``pin_edges``, the supply pins with
+M8 and M9, and checks that no obstruction covers a pin.
+
+======================================== ============ ============
+``view_check``, run on signoff_pass's    SS           FF
+database
+======================================== ============ ============
+arcs compared                            928          928
+largest setup or hold difference         0.00 ps      0.00 ps
+largest clock-to-output difference       0.59 ps      0.58 ps
+earliest flat clock-to-output below      34.4 ps      15.0 ps
+the model's (not judged)
+LEF pins on their planned edges          300 of 300
+======================================== ============ ============
+
+Two things are outside the models, and the tile's timing has to allow for
+them:
+
+- The model's clock-to-output is the latest arrival, so a hold check at the
+  receiver sees no earlier one. The earliest flat arrival is up to 34.4 ps
+  earlier at SS and 15.0 ps at FF (``m_axis_tdata[6]``).
+- A slow edge at a clock pin lengthens the block's tree. Behind the
+  specification's BUFx2 port driver the mean insertion is 51 ps more at SS
+  than from a sharp edge (see Clocks), of which the driver's own delay is
+  part. A slow data edge likewise slows the first stage behind an input,
+  which the scalar setup arcs do not show.
 
 Clocks
 ------
 
-``clk`` runs at 850 MHz (1.176 ns) and ``apb_pclk`` at 100 MHz (10 ns). The two
-are asynchronous, and every crossing is synchronized inside the block, so the
-top needs no phase relation between them. In scan shift (mode ``shift``) both
-clocks run at 10 ns with ``scan_en`` high. The block is timed with 35 ps of
-setup and 8 ps of hold uncertainty and 5% OCV, at SS 0.63 V 100 C and at FF.
+``clk`` runs at 850 MHz (1.176 ns) and ``apb_pclk`` at 100 MHz (10 ns). The
+two are asynchronous, and every crossing is synchronized inside the block, so
+the top needs no phase relation between them. In scan shift (mode ``shift``)
+both clocks run at 10 ns. The block is timed with 35 ps of setup and 8 ps of
+hold uncertainty and 5% OCV, at SS 0.63 V 100 C and at FF.
 
-Resets
-------
+The die's tree balances 64 tiles on the insertion delay from each block's
+clock pin to its registers and macros. ``clock_insertion`` measures it from a
+sharp edge at the pin, without derates, and again behind a BUFx2 driving the
+pin, that delay included (mean in the last column).
 
-``rst_n`` resets the core and ``apb_presetn`` the registers. Both are active
-low, may be asserted and released at any time, and pass a two-flop
-synchronizer inside. ``rst_n`` must stay low for at least 12 ``clk`` cycles
-and ``apb_presetn`` for at least 4 ``pclk`` cycles, with both clocks running.
-Either reset may be used alone. A core reset loses the sequence in progress
-but keeps the configuration, and an APB reset returns the registers to their
-defaults and lets the core finish its sequence.
+======== ====== =========== ====== ========================== ========= ============
+clock    corner sinks       count  minimum / mean / maximum   skew      behind BUFx2
+======== ====== =========== ====== ========================== ========= ============
+``clk``  SS     registers   8,812  453.9 / 497.2 / 532.2 ps   78.3 ps   548.6 ps
+``clk``  SS     macros      7      419.6 / 467.2 / 510.2 ps   90.6 ps
+``clk``  SS     all         8,819                             112.5 ps
+``pclk`` SS     registers   55     67.3 / 70.5 / 73.4 ps      6.0 ps    93.4 ps
+``clk``  FF     registers   8,812  249.1 / 269.1 / 297.0 ps   47.9 ps   286.5 ps
+``clk``  FF     macros      7      223.0 / 248.3 / 272.7 ps   49.7 ps
+``clk``  FF     all         8,819                             74.0 ps
+``pclk`` FF     registers   55     37.2 / 39.3 / 41.3 ps      4.1 ps    48.6 ps
+======== ====== =========== ====== ========================== ========= ============
 
-West stream
------------
-
-Upstream must send, for each sequence of ``N`` query blocks, Q(0), K(0),
-V(0), Q(1) and so on up to V(N-1), with ``N`` equal to the BLOCKS register.
-It must also guarantee that
-
-- every tile is 64 beats with ``s_axis_tlast`` on beat 63 and its kind on
-  ``s_axis_tuser[1:0]``,
-- ``s_axis_tuser[2]`` is set on beat 0 of Q(0) and nowhere else,
-- Q is already scaled by log2(e)/8 and V is sent transposed,
-- a sequence that has begun is sent to its end, also after software clears
-  CTRL.enable.
-
-The block may hold ``s_axis_tready`` low for long stretches (a slot or Q
-buffer not yet free, enable low before a Q(0)), so upstream must not time
-out on it. A tile of the wrong kind or a misplaced Q(0) raises a stream error,
-and the block resynchronizes on the next Q(0) by itself. A tile that ends
-early is not detected, and the words it left out keep old contents, so its
-rows come out wrong. Beats past 63 are dropped.
-
-East stream
------------
-
-Each row is 16 beats with ``m_axis_tlast`` on the last, and
-``m_axis_tuser[0]`` marks the first beat of a sequence. The reduction block
-schedules on the output latency of 12 cycles, which holds for
-every row as long as ``m_axis_tready`` stays high. Back-pressure is allowed at
-any time. It delays rows and slows the engine, but no beat is lost. After a
-stream error or a core reset the receiver must discard the incomplete row or
-sequence that it holds when ``m_axis_tuser[0]`` arrives.
-
-APB programming
----------------
-
-Configure while the block is disabled and idle, then enable:
-
-1. Write WINDOW, STRIDE, GLOBAL and BLOCKS.
-2. Write 1 to CTRL. An ``apb_pslverr`` here means that the configuration is
-   illegal, and nothing was changed.
-
-For ``W=4, S=1, G=0`` over 64 blocks that is 4 to 0x04, 1 to 0x08, 0 to 0x0C,
-64 to 0x10 and 1 to 0x00. To change the configuration, write 0 to CTRL, poll
-STATUS until busy reads 0, write the new fields and enable again. Writing 0
-and then 1 to CTRL also clears the error bits of STATUS.
+The models' ``max_clock_tree_path`` of ``clk`` (rising) is 532.2 ps at SS and
+297.0 ps at FF, the same as the latest register above. Their
+``min_clock_tree_path`` (408.4 ps at SS, 217.4 ps at FF) is 11 ps and 6 ps
+below our earliest macro, and we have not traced which pin sets it.
+Sign-off (run signoff_pass) reads the mean ``clk`` arrival at the registers
+as 538 ps at SS and 282 ps at FF, behind the specification's port driver, and
+a port skew of 40.8 ps against its limit of 58.8 ps.
 
 Port timing
 -----------
@@ -104,7 +218,7 @@ balanced to that point.
      - ``func``
      - 5 ns
      - 5 ns
-   * - ``scan_in[6:0]``, ``scan_out[6:0]``, ``scan_en``
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk``
      - ``func``
      - 530 ps
@@ -114,7 +228,7 @@ balanced to that point.
      - ``func``
      - 530 ps
      - 470 ps
-   * - every port with a delay
+   * - every port with a delay, ``scan_en`` too
      - both
      - ``shift``
      - 5 ns
@@ -125,35 +239,168 @@ balanced to that point.
      - none
      -
 
-The minimum delay is 0 everywhere. The reset inputs have only the crossing
-bound of 1.176 ns to their synchronizers. Every input is assumed to be driven
-by a BUFx2_ASAP7_75t_R, clocks included, and every output to drive 4 fF. The
-west inputs go straight into the input register, and every stream output
-leaves from a flop. The exception is ``m_axis_tready``, which drives the
-output register's load enable and the output buffer's read pointer at the
-east edge directly, because registering it would break the handshake.
+The minimum delay is 0 everywhere. ``scan_en`` is held low in ``func``. The
+reset inputs have only the crossing bound of 1.176 ns to their synchronizers.
+Every input is assumed to be driven by a BUFx2_ASAP7_75t_R, clocks included,
+and every output to drive 4 fF. The west inputs go straight into the input
+register, and every stream output leaves from a flop. The exception is
+``m_axis_tready``, which drives the output register's load enable and the
+output buffer's read pointer at the east edge directly, because registering
+it would break the handshake.
 
-Power
------
+Seen from the block's clock pin, as the models give it, the worst arcs of
+each interface are these (setup and clock-to-output from the SS model, hold
+from the FF model, clock-to-output at 4 fF):
 
-Signals route on M1 to M7. VDD and VSS come in from the top on M8
-(horizontal) and M9 (vertical) straps, which are the block's supply pins, and
-the top grid connects to them from above.
+============================================== ============ =========== ===============
+ports                                          setup (SS)   hold (FF)   clock-to-output
+                                                                        (SS)
+============================================== ============ =========== ===============
+``s_axis_tdata``                               -183.2 ps    211.3 ps
+``s_axis_tvalid``, ``tlast``, ``tuser``        -206.7 ps    209.1 ps
+``m_axis_tready``                              -27.1 ps     199.3 ps
+``m_axis_*`` outputs                                                    896.4 ps
+``s_axis_tready``                                                       741.2 ps
+``apb_*`` inputs, against ``apb_pclk``         344.9 ps     13.7 ps
+``apb_*`` outputs, against ``apb_pclk``                                 235.2 ps
+``scan_in[6:0]``, ``scan_out[6:0]``            -261.8 ps    219.1 ps    798.8 ps
+``scan_in[7]``, ``scan_out[7]``                72.5 ps      -9.1 ps     393.1 ps
+============================================== ============ =========== ===============
 
-The block is judged at 3% static IR drop on each rail, counted from those
-straps, with 3.0 mW for each 256x128 macro and 1.2 mW for each two-port macro.
-The memories are abstract models, so these macro figures are assumptions and
-the IR result is an estimate.
-In the chip, the drop of the top grid down to the straps adds to the block's
-own, so the chip's limit has to be shared between the levels. If the chip
-allows ``X`` percent at the cells, the top grid may lose at most ``X - 3``
-percent at the block's straps, or the block's share must be cut and the block
-signed off again.
+For example, ``s_axis_tdata`` may reach the pin up to 183 ps after the
+capturing ``clk`` edge reaches the block's ``clk`` pin, and must then be held
+for 211 ps after that edge at FF. The tile's tree therefore reaches the
+block's ``clk`` pin about one insertion delay ahead of the neighbours'
+registers, as the budgets above assume.
 
-Hand-off views
---------------
+West stream
+-----------
 
-``make views`` builds from the final routed database the GDS, the LEF
-abstract, Liberty models at the SS and FF corners, the final netlist, its
-SPEF and the SDC of both modes. The power and latency results are recorded in
-runs/.
+Upstream must send, for each sequence of ``N`` query blocks, Q(0), K(0),
+V(0), Q(1) and so on up to V(N-1), with ``N`` equal to the BLOCKS register.
+It must also guarantee that
+
+- every tile is 64 beats with ``s_axis_tlast`` on beat 63 and its kind on
+  ``s_axis_tuser[1:0]``,
+- ``s_axis_tuser[2]`` is set on beat 0 of Q(0) and nowhere else,
+- Q is already scaled by log2(e)/8 and V is sent transposed,
+- a sequence that has begun is sent to its end, also after software clears
+  CTRL.enable.
+
+The block may hold ``s_axis_tready`` low for long stretches (a slot or Q
+buffer not yet free, enable low before a Q(0)), so upstream must not time
+out on it. A tile of the wrong kind or a misplaced Q(0) raises a stream error,
+and the block resynchronizes on the next Q(0) by itself. A tile that ends
+early is taken as complete, and the words it left out keep old contents, so
+its rows come out wrong. Beats past 63 are dropped.
+
+East stream and output latency
+------------------------------
+
+Each row is 16 beats with ``m_axis_tlast`` on the last, and
+``m_axis_tuser[0]`` marks the first beat of a sequence. The reduction block
+schedules on the output latency, from the edge at which a V bank captures
+the address of column 63 of a row's last step to the edge that puts the beat
+of columns 60 to 63 on the port. It is 12 cycles for every row while
+``m_axis_tready`` stays high, within the specification's bound of 14 (384
+rows of the sustained run and 96 of the late-tile run, ``make checks`` on
+signoff_pass's database). Back-pressure is allowed at any time. It delays
+rows and slows the engine, but no beat is lost. After a stream error or a
+core reset the receiver must discard the incomplete row or sequence that it
+holds when ``m_axis_tuser[0]`` arrives.
+
+APB programming
+---------------
+
+Configure while the block is disabled and idle, then enable:
+
+1. Write WINDOW, STRIDE, GLOBAL and BLOCKS.
+2. Write 1 to CTRL. An ``apb_pslverr`` here means that the configuration is
+   illegal, and nothing was changed.
+
+For ``W=4, S=1, G=0`` over 64 blocks that is 4 to 0x04, 1 to 0x08, 0 to 0x0C,
+64 to 0x10 and 1 to 0x00. To change the configuration, write 0 to CTRL, poll
+STATUS until busy reads 0, write the new fields and enable again. Writing 0
+and then 1 to CTRL also clears the error bits of STATUS.
+
+Resets
+------
+
+``rst_n`` resets the core and ``apb_presetn`` the registers. Both are active
+low, may be asserted and released at any time, and pass a two-flop
+synchronizer inside. Every flop has a synchronous reset, so both clocks must
+run during a reset. Either reset may be used alone.
+
+=================== =================== =============================================
+reset               minimum length      alone
+=================== =================== =============================================
+``rst_n``           12 ``clk`` cycles   Empties the core and loses the sequence in
+                                        progress. The configuration is kept, and the
+                                        input waits for the next Q(0).
+``apb_presetn``     4 ``pclk`` cycles   Returns the registers to their defaults. The
+                                        core finishes the sequence it has begun and
+                                        stops.
+=================== =================== =============================================
+
+*Blaj-BSA interface*, section Resets, gives what each reset does in full and
+what happens when both are asserted.
+
+Scan
+----
+
+Full scan uses eight chains, shifted at 100 MHz on both clocks with
+``scan_en`` high. Chains 0 to 6 hold the ``clk`` flops and chain 7 the
+``pclk`` flops, so no chain crosses a clock. The kit's scan flop has only an
+inverted output, so a chain of odd length inverts the pattern.
+
+======== ==================================== ======= =============
+chain    ports                                flops   polarity
+======== ==================================== ======= =============
+0 to 5   ``scan_in[n]`` to ``scan_out[n]``    1,259   inverting
+6        ``scan_in[6]`` to ``scan_out[6]``    1,258   non-inverting
+7        ``scan_in[7]`` to ``scan_out[7]``    55      inverting
+======== ==================================== ======= =============
+
+Every chain shifted 96 bits at its length and polarity in the gate-level
+shift simulation of the final netlist (``make checks`` on signoff_pass's
+database). The 8,867 scan flops and the clock gates take ``scan_en`` through
+a buffer tree that the scan stage builds from its south pin by location. In
+``shift`` mode ``scan_en`` is timed against the shift clocks with the 5 ns
+budget of the other shift ports, so the tester must change it at least 5 ns
+before the next clock edge at the block, and it must be low in functional
+operation.
+
+Power and IR drop
+-----------------
+
+Standard-cell power is measured at TT from the gate-level runs of the final
+netlist with extracted parasitics (``make checks`` on signoff_pass's
+database). The macros are abstract models, so their share is an estimate.
+The specification states 3.0 mW for each 256x128 macro and 1.2 mW for each
+two-port macro, 15.6 mW for the seven, and sign-off's IR analysis takes
+those figures.
+
+=================== ================= ==================== =================================
+load                standard cells    share of sustained   limit
+=================== ================= ==================== =================================
+sustained           19.299 mW         100%
+quarter load        6.459 mW          33.5%                40%
+idle                2.636 mW          13.7%                15%
+=================== ================= ==================== =================================
+
+With the macros at their stated power, the block takes about 34.9 mW in the
+sustained run, an estimate. Sign-off's power check (run signoff_pass) gives
+58.99 mW at TT on the same run, of which it puts 39.45 mW in the macros.
+That share rests on the abstract macro models as well, so it is an estimate
+too. We have no idle or quarter-load figure for the macros.
+
+Static IR drop is judged at 3% on each rail, counted from the M9 supply
+pins, with the stated macro power. Sign-off (run signoff_pass) reads 1.01%
+(7.05 mV) on ``VDD`` and 1.15% (8.06 mV) on ``VSS``, both worst at
+``u_acc``, with ideal supplies on all 21 ``VDD`` and 22 ``VSS`` pin shapes
+on M9. The block therefore claims 3% of the chip's drop at the cells and
+uses 1.15 points of it. In the chip the drop of the top grid down to the M9 straps
+adds to the block's own, so if the chip allows ``X`` percent at the cells,
+the tile grid may lose at most ``X - 3`` percent at the straps. Where the
+bumps feed the straps only at some points, the drop along M9 counts in the
+tile grid's share.

@@ -3,7 +3,7 @@
 # of its inputs changes.
 
 VIEWS := $(ROOT)/build/views
-BACKEND_COMMON := flow/libraries.tcl flow/plan.tcl constraints/func.sdc
+BACKEND_COMMON := flow/libraries.tcl flow/wire_rc.tcl flow/corners.tcl flow/plan.tcl constraints/func.sdc
 
 .PHONY: cts route eco finish gds views
 
@@ -23,7 +23,7 @@ $(BUILD)/cts.odb: $(BUILD)/.cts.stamp
 
 # global and detailed routing
 $(BUILD)/.route.stamp: $(BUILD)/cts.odb FORCE
-	$(call content_stamp,$(BUILD)/cts.odb flow/route.tcl flow/clock_leaves.tcl flow/hold.tcl $(BACKEND_COMMON))
+	$(call content_stamp,$(BUILD)/cts.odb flow/route.tcl flow/clock_leaves.tcl flow/hold.tcl flow/shift_timing.tcl constraints/shift.sdc $(BACKEND_COMMON))
 
 # Detailed routing is most of the run, so it takes twelve threads; the
 # count is fixed, so that a run repeats.
@@ -34,7 +34,7 @@ $(BUILD)/routed.odb: $(BUILD)/.route.stamp
 
 # timing ECO on extracted parasitics: threshold-voltage swaps, no routing
 $(BUILD)/.eco.stamp: $(BUILD)/routed.odb FORCE
-	$(call content_stamp,$(BUILD)/routed.odb flow/eco.tcl flow/eco_swap.tcl $(BACKEND_COMMON))
+	$(call content_stamp,$(BUILD)/routed.odb flow/eco.tcl flow/eco_swap.tcl flow/shift_timing.tcl constraints/shift.sdc $(BACKEND_COMMON))
 
 $(BUILD)/eco.odb: $(BUILD)/.eco.stamp
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
@@ -46,12 +46,19 @@ $(BUILD)/.finish.stamp: $(BUILD)/eco.odb FORCE
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_ss.spef $(BUILD)/final_ff.spef $(BUILD)/final_tt.spef $(BUILD)/final.gds &: $(BUILD)/.finish.stamp
 	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
 
-# Hand-off views. Each Liberty model is written in a session of its own.
-$(BUILD)/.views.stamp: $(BUILD)/final.odb FORCE
-	$(call content_stamp,$(BUILD)/final.odb $(BUILD)/final_ss.spef flow/views.tcl $(BACKEND_COMMON) constraints/shift.sdc)
+# Hand-off views from the final database: the abstract, GDS, netlist,
+# parasitics and constraints in one session, each Liberty model in its own
+VIEW_INPUTS := $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.gds \
+	$(BUILD)/final_ss.spef $(BUILD)/final_tt.spef $(BUILD)/final_ff.spef
 
-$(VIEWS)/blaj_bsa.lef: $(BUILD)/.views.stamp
-	$(call run_stage,views_lef,VIEW=lef $(OPENROAD) flow/views.tcl)
+$(BUILD)/.views.stamp: $(BUILD)/final.odb FORCE
+	$(call content_stamp,$(VIEW_INPUTS) flow/views.tcl $(BACKEND_COMMON) constraints/shift.sdc)
+
+VIEW_SESSION = STAGE_DIR=$(BUILD) VIEWS_DIR=$(VIEWS) VIEW=$(1) $(OPENROAD) flow/views.tcl
+
+$(VIEWS)/blaj_bsa.lef $(VIEWS)/blaj_bsa.gds $(VIEWS)/blaj_bsa.v $(VIEWS)/blaj_bsa_func.sdc $(VIEWS)/blaj_bsa_shift.sdc \
+$(VIEWS)/blaj_bsa_ss.spef $(VIEWS)/blaj_bsa_tt.spef $(VIEWS)/blaj_bsa_ff.spef &: $(BUILD)/.views.stamp
+	$(call run_stage,views_lef,$(call VIEW_SESSION,lef))
 
 $(VIEWS)/blaj_bsa_%.lib: $(BUILD)/.views.stamp
-	$(call run_stage,views_$*,VIEW=$* $(OPENROAD) flow/views.tcl)
+	$(call run_stage,views_$*,$(call VIEW_SESSION,$*))

@@ -8,7 +8,16 @@ CHECKS ?= build/checks
 ODB ?= build/blaj_bsa/final.odb
 NETLIST ?= build/blaj_bsa/final.v
 SPEF ?= build/blaj_bsa/final_tt.spef
+SPEF_ss ?= $(dir $(ODB))final_ss.spef
+SPEF_ff ?= $(dir $(ODB))final_ff.spef
+VIEWS ?= build/views
+LEF ?= $(VIEWS)/blaj_bsa.lef
+LIBERTY_ss ?= $(VIEWS)/blaj_bsa_ss.lib
+LIBERTY_ff ?= $(VIEWS)/blaj_bsa_ff.lib
+VIEW_PARTS ?= lef ss ff
+CLOCK_CORNERS ?= ss ff
 CHECK_JOBS ?= 4
+OPENROAD_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 THREADS=$(CHECK_JOBS)
 export FLOW_HOME CHECK_JOBS
 
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
@@ -25,15 +34,30 @@ define check_failed
 { mkdir -p $(CHECKS); echo "FAIL $(1): $(2)" | tee $(CHECKS)/$(1).txt; exit 1; }
 endef
 
-.PHONY: checks power latency slvt scan_shift xcheck
+# One result line from the lines of the check's parts (corners), each of
+# which must pass
+define join_parts
+verdict=PASS; lines=""; \
+for part in $(2); do \
+  line=$$(cat $(CHECKS)/$(1)_$$part.txt 2>/dev/null || echo "FAIL $(1) $$part: OpenROAD ended without a result, see $(CHECKS)/$(1)_$$part.log"); \
+  case $$line in PASS*) ;; *) verdict=FAIL ;; esac; \
+  lines="$$lines$${lines:+; }$${line#* $(1) }"; \
+done; \
+echo "$$verdict $(1): $$lines" | tee $(CHECKS)/$(1).txt; \
+test $$verdict = PASS
+endef
+
+.PHONY: checks power latency slvt scan_shift xcheck view_check clock_insertion
+
+CHECK_NAMES := power latency slvt scan_shift xcheck view_check clock_insertion
 
 checks:
 	@status=0; \
-	for check in power latency slvt scan_shift xcheck; do \
+	for check in $(CHECK_NAMES); do \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$check || status=1; \
 	done; \
 	echo "== project checks"; \
-	for check in power latency slvt scan_shift xcheck; do \
+	for check in $(CHECK_NAMES); do \
 	  cat $(CHECKS)/$$check.txt 2>/dev/null || echo "FAIL $$check: no result"; \
 	done; \
 	exit $$status
@@ -56,7 +80,7 @@ $(RTL_BENCH): $(CHECK_RTL) $(CHECK_BENCH) $(SIM_MODELS)/icg.v scripts/build_trac
 $(GATE_BENCH): $(NETLIST) $(NETLIST_SIM_MODELS)/cells.v $(CHECK_BENCH) scripts/build_trace.sh
 	JOBS=$(CHECK_JOBS) scripts/build_trace.sh gate $(dir $@) $(NETLIST_SIM_MODELS) $(NETLIST)
 
-# the five checks
+# the checks
 power:
 	@rm -f $(CHECKS)/power.txt
 	@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $(NETLIST) \
@@ -89,6 +113,26 @@ xcheck:
 	@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $(SIM_MODELS)/icg.v \
 	  || $(call check_failed,xcheck,no clock-gate model)
 	scripts/xcheck.sh $(CHECKS) $(SIM_MODELS)
+
+# Hand-off views against the final database: the abstract's pins, and each
+# timing model against flat timing at its corner
+view_check:
+	@rm -f $(CHECKS)/view_check*.txt
+	@mkdir -p $(CHECKS)
+	@$(if $(filter lef,$(VIEW_PARTS)),$(OPENROAD_ENV) VIEW=lef CHECKS=$(CHECKS) ODB=$(ODB) LEF=$(LEF) \
+	  openroad -no_init -threads 1 -exit scripts/view_check.tcl > $(CHECKS)/view_check_lef.log 2>&1;) \
+	$(foreach corner,$(filter-out lef,$(VIEW_PARTS)),$(OPENROAD_ENV) VIEW=$(corner) CHECKS=$(CHECKS) ODB=$(ODB) \
+	  SPEF=$(SPEF_$(corner)) LIBERTY=$(LIBERTY_$(corner)) \
+	  openroad -no_init -threads $(CHECK_JOBS) -exit scripts/view_check.tcl > $(CHECKS)/view_check_$(corner).log 2>&1;) true
+	@$(call join_parts,view_check,$(VIEW_PARTS))
+
+# clock insertion delay and skew at each corner, for the chip's tree
+clock_insertion:
+	@rm -f $(CHECKS)/clock_insertion*.txt
+	@mkdir -p $(CHECKS)
+	@$(foreach corner,$(CLOCK_CORNERS),$(OPENROAD_ENV) CORNER=$(corner) CHECKS=$(CHECKS) ODB=$(ODB) SPEF=$(SPEF_$(corner)) \
+	  openroad -no_init -threads $(CHECK_JOBS) -exit scripts/clock_insertion.tcl > $(CHECKS)/clock_insertion_$(corner).log 2>&1;) true
+	@$(call join_parts,clock_insertion,$(CLOCK_CORNERS))
 
 # Each check, the floorplan and model checks too, made to fail on a bad input
 .PHONY: negative_checks
