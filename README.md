@@ -20,7 +20,10 @@ checks that apply, among them slack (setup and hold at SS, TT and FF in
 both modes), electrical, clocks, DRC, LVS, the gate-level bench, IR drop
 and power. Nothing stands in `signoff/pending`. The project's own checks
 pass on the final netlist. Figures are from the run named in the last
-column (runs/).
+column (runs/). The flow has changed since 977e937 (scan chains in their
+planned column order, hold delay at stitching, hold repaired at SS and FF
+together before routing, the wire estimate calibrated against extraction,
+`scan_en` timed in the shift mode), and its rebuild is not signed off yet.
 
 | target | specification | measured | where from |
 |---|---|---|---|
@@ -31,8 +34,8 @@ column (runs/).
 | slew | at most 320 ps | met: no pin over; worst 320.0 ps at SS (rounded), 234.5 ps at TT, 243.9 ps at FF | as above |
 | throughput | at most 1,075 cycles a pair | 1,030 | as above (bench) |
 | output latency | at most 14 cycles, the same for every row | 12 for all 384 rows of the workload and 96 of the late run | `make checks` (`scripts/latency.py` on RTL waveforms) |
-| idle power | at most 15% of sustained | 13.7% (2.636 of 19.299 mW) | `make checks` on the final netlist, TT, extracted (runs/own_checks.rst) |
-| quarter-load power | at most 40% of sustained | 33.5% (6.459 mW) | as above |
+| idle power | at most 15% of sustained | 13.5% (2.592 of 19.141 mW) | `make checks` on the final netlist of signoff_pass, TT, extracted, clocks propagated (runs/own_checks.rst) |
+| quarter-load power | at most 40% of sustained | 33.4% (6.390 mW) | as above |
 | total power | (figure) | 58.99 mW with the macros' stated power | run signoff_pass |
 | static IR drop | at most 3% a rail | 1.01% on VDD, 1.15% on VSS | as above |
 | SLVT share | at most 25% of cells | 19.32% (14,047 of 72,710) | `make checks` (`scripts/slvt.tcl`) on the final database |
