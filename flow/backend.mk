@@ -34,7 +34,7 @@ $(BUILD)/routed.odb: $(BUILD)/.route.stamp
 
 # timing ECO on extracted parasitics: threshold-voltage swaps, no routing
 $(BUILD)/.eco.stamp: $(BUILD)/routed.odb FORCE
-	$(call content_stamp,$(BUILD)/routed.odb flow/eco.tcl flow/eco_swap.tcl flow/shift_timing.tcl constraints/shift.sdc $(BACKEND_COMMON))
+	$(call content_stamp,$(BUILD)/routed.odb flow/eco.tcl flow/eco_swap.tcl flow/hold_endpoints.tcl flow/shift_timing.tcl constraints/shift.sdc $(BACKEND_COMMON))
 
 $(BUILD)/eco.odb: $(BUILD)/.eco.stamp
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)

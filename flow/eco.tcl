@@ -127,13 +127,53 @@ if {$misses} {
   puts "the swaps leave misses, listed in [file tail $report_file]"
 }
 puts $report "after the swaps: [electrical_shares]"
+
+# Hold in one-corner sessions, each mode at SS and FF, as sign-off times
+# it, on the swapped database and the same wires. The endpoints under 5 ps
+# are listed. Buffers put in here and routed again did not converge: on
+# release_1's database the router took every net again and stood at 1,433
+# and then 1,428 violations after 28 and 20 minutes, so hold is met by the
+# margin before routing instead.
+proc hold_endpoints {odb spef margin} {
+  global flow_dir stage_dir
+  set worst [dict create]
+  foreach mode {func shift} {
+    foreach corner {ss ff} {
+      set list_file [file join $stage_dir eco_hold_${mode}_$corner.txt]
+      exec env HOLD_MODE=$mode HOLD_CORNER=$corner HOLD_ODB=$odb HOLD_SPEF=$spef \
+        HOLD_MARGIN=$margin HOLD_OUT=$list_file \
+        openroad -no_init -threads $::env(THREADS) -exit [file join $flow_dir hold_endpoints.tcl] \
+        >@ stdout 2>@ stderr
+      set channel [open $list_file]
+      while {[gets $channel line] >= 0} {
+        set slack [lindex [split $line] end]
+        set pin [string range $line 0 end-[expr {[string length $slack] + 1}]]
+        if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+          dict set worst $pin "$slack $mode $corner"
+        }
+      }
+      close $channel
+    }
+  }
+  return $worst
+}
+
+set routed_spef [file join $stage_dir eco_routed.spef]
+set swapped_odb [file join $stage_dir eco_swapped.odb]
+write_db $swapped_odb
+set hold_ends [hold_endpoints $swapped_odb $routed_spef 5.0]
+puts $report "hold under 5 ps in one-corner sessions: [dict size $hold_ends] endpoints"
+dict for {pin found} $hold_ends {
+  lassign $found slack mode corner
+  puts $report "hold: $pin at $slack ps, $mode at $corner"
+}
 close $report
 write_db [file join $stage_dir eco.odb]
 
 # shift mode on the extraction, one corner a session
 foreach corner {ss ff} {
   exec env SHIFT_CORNER=$corner SHIFT_ODB=[file join $stage_dir eco.odb] \
-    SHIFT_SPEF=[file join $stage_dir eco_routed.spef] SHIFT_REPORT=$report_file \
+    SHIFT_SPEF=$routed_spef SHIFT_REPORT=$report_file \
     openroad -no_init -threads $::env(THREADS) -exit [file join $flow_dir shift_timing.tcl] \
     >@ stdout 2>@ stderr
 }

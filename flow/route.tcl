@@ -79,13 +79,15 @@ close $report
 # calibration on route_3 gives (runs/rc_correlation.rst): extraction read
 # up to 1.38 times the calibrated slew and 1.44 times the load, so slew and
 # capacitance keep 35% and 38% in hand, and no pin ends within a tenth of its
-# limit; hold lost up to 16 ps at a register from global route to
-# extraction, so hold keeps 16 ps at SS and FF together. Setup keeps 20 ps,
-# since the worst endpoint lost 11.6 ps. Then the changed nets are routed
-# again.
+# limit. Hold lost up to 16 ps at a register from global route to
+# extraction on route_3, and on release_1, repaired with 16 ps, two
+# endpoints at SS lost at least 23.2 and 18.4 ps and one at FF at least
+# 16.4 ps (runs/release.rst), so hold keeps 25 ps at SS and FF together. Setup keeps
+# 20 ps, since the worst endpoint lost 11.6 ps. Then the changed nets are
+# routed again.
 set slew_margin 35
 set cap_margin 38
-set hold_margin 16
+set hold_margin 25
 
 # The clock gates are dont-touch from the tree stage; their enable nets can
 # only be buffered with that lifted, and it is set again after the repair.

@@ -74,3 +74,25 @@ scheme = "reset"
 from = ["u_rst_sync.q"]
 modes = ["func"]
 reason = "the synchronized core reset is reported in STATUS through a two-flop synchronizer on pclk"
+
+# The same crossings in the shift mode, which leaves scan_en free: each reset
+# still enters its two-flop synchronizer.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stage1_q"]
+modes = ["shift"]
+reason = "core reset in the shift mode: the same two-flop synchronizer as in the functional mode"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_prst_sync.stage1_q"]
+modes = ["shift"]
+reason = "APB reset in the shift mode: the same two-flop synchronizer on pclk as in the functional mode"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_sync.q"]
+modes = ["shift"]
+reason = "the synchronized core reset reported in STATUS through a two-flop synchronizer on pclk, as in the functional mode"
