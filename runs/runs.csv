@@ -26,3 +26,8 @@ route_3,977e937,detailed route,,,,0,0,,
 eco_9,977e937,ECO (swaps only),0.0156,0.000,0.0002,,,,
 signoff_route3,977e937,sign-off of the final database (with a stale pending row),0.015553,,0.000158,,0,10068.4,72710
 signoff_pass,977e937,sign-off of the final database (signoff/pending removed),0.015553,,0.000158,,0,10068.4,72710
+global_route_4t,(work tree before 3c72e1c),global route (trial; uncalibrated estimate; not routed further),0.0205,0.000,0.0120,0,,,
+global_route_4,168d2e1,global route (run release_1),0.0232,0.000,0.0160,0,,,
+route_4,168d2e1,detailed route (run release_1),0.0255,0.000,-0.0069,0,0,,
+eco_10t,168d2e1,ECO with hold buffers routed again (copy of route_4; stopped at 1428 router markers),,,,,1428,,
+signoff_release1,168d2e1,sign-off of the final database,0.025519,,-0.006897,,0,10260.8,75753

@@ -1,0 +1,177 @@
+Closure and release run
+=======================
+
+The sign-off of signoff_pass (commit 977e937) passed with little in hand:
+hold +0.16 ps at FF, the worst slew at SS at its 320 ps limit, and a hold
+miss on ``scan_in[0]`` that the ECO met only by a faster capture clock path.
+The scan enable was also timed in no mode, since both SDCs held it by case
+analysis. This record follows the changes made at their causes, the trial
+that judged them at global route, and the release run that rebuilt the
+block from a clean checkout with ``make signoff``.
+
+Causes found
+------------
+
+Scan chain order
+   ``serpentine_order`` in ``flow/scan.tcl`` divided the flops' locations,
+   which are in database units, by the column width in microns. Every flop
+   then had a column of its own, and the chains ran up and down the full
+   core height between neighbours in x. On route_3's placement half of the
+   8,867 links were longer than 20 um and a thousand longer than 80 um,
+   about 300 mm of wire that toggles with the flops' outputs. These links
+   were the worst slews of every routed run (the scan inputs at 320 ps at
+   SS, 384 to 436 ps before the ECO's swaps on route_3) and their long M7
+   hops made most of the estimate's slew tail (runs/rc_correlation.rst). The
+   columns are now 10.8 um wide, and on the same placement 9 links are
+   longer than 21.6 um.
+
+Hold at SS
+   The hold passes of the tree and route stages listed the endpoints under
+   their margin at FF alone. ``scan_in[0]`` to ``u_stream_in/skid_data[13]``
+   missed at SS only, by 29.9 ps after route_3. The passes now take the
+   worse of SS and FF at each endpoint. At stitching each chain head gets
+   two BUFx2 stages beside its first flop, and each link over 21.6 um one
+   BUFx2 beside its scan input. The ECO no longer swaps clock-tree cells for
+   hold.
+
+Slew after hold repair
+   On route_3 the last hold pass came after the last slew repair, and its
+   global routes already read 315.3 ps on a scan input behind a hold buffer.
+   Slew is now repaired again after each hold pass, and only buffers beside
+   their endpoints follow. The margins, 35% of slew and 38% of capacitance
+   and 16 ps of hold, come from the correlation of route_3's global routes
+   with its extraction (runs/rc_correlation.rst). The ECO judges slew
+   against 288 ps, nine tenths of the limit.
+
+Scan enable
+   ``constraints/shift.sdc`` no longer holds ``scan_en``. It is timed with
+   the 5 ns budget of the shift ports against ``clk``, and its tree, four
+   levels of 609, 58, 8 and 1 buffers by location, is built in the scan
+   stage. The crossing bounds of the shift mode start at the registers of
+   each clock, so that the scan enable's path to the 55 ``pclk`` flops of
+   chain 7 keeps its setup and hold checks at 10 ns rather than falling
+   under the 1.176 ns crossing bound (with the bound, sign-off's early run
+   failed ``constrained``; with a false path it failed it too, since a
+   crossing must keep a bound).
+
+Trial at global route (run global_route_4t)
+-------------------------------------------
+
+The flow changes above, before the wire calibration and with the old
+margins (20% slew, 12 ps hold), were run from global placement to global
+route in a separate work tree, to judge them before detailed routing.
+
+========================================= =============== ==================
+figure at global route, after repair      route_3         global_route_4t
+========================================= =============== ==================
+setup, func, SS                           +21.9 ps        +20.5 ps
+hold, func, SS                            +16.1 ps        +13.9 ps
+hold, func, FF                            +12.0 ps        +12.0 ps
+worst slew                                98.5% (315 ps)  79.1% (253 ps)
+worst capacitance                         69.6%           69.5%
+setup, shift, SS                          not run         +551.8 ps
+``scan_en`` setup, shift, SS and FF       not timed       +4,192 and +4,537 ps
+``scan_en`` hold, shift, SS and FF        not timed       +167.2 and +101.5 ps
+========================================= =============== ==================
+
+The placement reached +85.7 ps at SS where placement_3 had +41.7 ps.
+
+First rebuild (run release_1)
+-----------------------------
+
+``make signoff`` ran from a clean checkout of commit 168d2e1, with the
+calibrated wire estimate and the margins of runs/rc_correlation.rst (35%
+slew, 38% capacitance, 16 ps hold). Stage times on this machine: synthesis
+128 s, floorplan and grid 43 s, global placement 399 s, placement 120 s,
+clock trees 220 s, routing 4,735 s (1 h 2 min of it detailed routing, in
+nine passes from 17,387 markers to none (1,791, 1,048, 42, 3, 2, 2, 10, 0), peak 27.5 GB), ECO 176 s, finish
+48 s, views 95 s.
+
+At global route, before repair, setup read -19.8 ps at SS and hold -13.5 ps
+at FF. The repair put 458 buffers on 238 nets for slew, 3,128 hold buffers
+and 42 beside endpoints, then 101 more for slew after the hold pass::
+
+   after repair, ss: worst setup slack 23.2 ps, setup TNS 0.0 ps, worst hold slack 16.3 ps
+   after repair, ff: worst setup slack 326.3 ps, setup TNS 0.0 ps, worst hold slack 16.0 ps
+   after repair: worst slew 65.0% of its limit (208.00 of 320.00 at u_softmax/_12465_/A2), worst capacitance 55.9% of its limit (12.89 of 23.04 at u_score/_11630_/Y)
+   shift mode, ss: scan_en worst setup slack 4193.2 ps at u_pv/u_step_gate/u_icg_2/SE
+   shift mode, ff: scan_en worst hold slack 93.8 ps at u_pv/scale1_carry[13]$_DFF_P_/SE
+
+Extracted, setup improved to +25.5 ps at SS and the worst slew read 258 ps
+(80.7% of the limit), but hold missed at three endpoints::
+
+   routed, ss: worst setup slack 25.5 ps, setup TNS 0.0 ps, worst hold slack -6.9 ps
+   routed, ff: worst setup slack 322.2 ps, setup TNS 0.0 ps, worst hold slack -0.4 ps
+
+The worst, ``u_sched/a_row[1]`` to ``u_score/step_row[1]``, runs from the
+branch of the plain registers to a register behind the descriptor gate
+of ``u_score``, whose clock path holds eight delay buffers. Its data path
+is a flop and one INVx1, both of the slowest flavour already, so no swap
+could take it; its capture clock arrives 122 ps after its launch clock at
+SS, and the two branches moved apart by at least 23 ps between the estimate
+and the extraction. A capture flop of another flavour did not close any of
+them (tried for each, at SS and FF alone; the best, an L flop on
+``u_pv/lane_terms[123]``, took -4.33 ps to -2.39 ps). The ECO's swaps
+therefore found nothing to change. That endpoint, reached from ``scan_in[6]``,
+missed by 4.33 ps at FF only in a session with the FF corner alone; the
+sign-off's port reference gave it slack, and the ECO's session with both
+corners loaded read it at least 4 ps better, which is why the ECO now lists hold from
+one-corner sessions.
+
+An ECO that put BUFx2 chains beside the 24 endpoints under 5 ps (found in
+one-corner sessions) and routed them again was tried on a copy of the routed
+database. The router took every net again in its first pass: 1,433
+markers after 28 minutes, 1,428 twenty minutes into the second pass. It was
+stopped, as on route_2's database (runs/eco.rst). Hold is now repaired
+before routing with 25 ps in hand, which covers the 23.2 ps seen here.
+
+The full sign-off of release_1 failed slack on those misses, crossings on
+the resets in the shift mode (which leaves ``scan_en`` free now, so the
+reset paths are seen there; they are listed for it), and the record, whose
+figures had moved. Every other check passed, and the own checks passed on
+its netlist (idle 14.3%, quarter load 34.1%, sustained 17.735 mW, latency
+12, SLVT 18.30%). The clock gates' edge check of the trace wrapper passed
+in the power runs.
+
+Generated by scripts/signoff_table.py from the sign-off reports of signoff_pass and release_1.
+
+==================================  ============  =========
+figure                              signoff_pass  release_1
+==================================  ============  =========
+setup slack, func, SS (ps)          15.55         25.52
+hold slack, func, SS (ps)           0.28          -6.90
+setup slack, func, TT (ps)          226.51        244.25
+hold slack, func, TT (ps)           2.36          -1.96
+setup slack, func, FF (ps)          318.38        321.16
+hold slack, func, FF (ps)           0.16          -0.37
+setup slack, shift, SS (ps)         600.33        584.93
+hold slack, shift, SS (ps)          0.28          -6.90
+setup slack, shift, TT (ps)         780.65        774.58
+hold slack, shift, TT (ps)          2.36          -1.96
+setup slack, shift, FF (ps)         872.78        870.13
+hold slack, shift, FF (ps)          0.16          -0.37
+worst slew, SS (% of limit)         100.00        80.75
+worst capacitance, SS (% of limit)  61.20         48.44
+worst slew, TT (% of limit)         73.28         63.66
+worst capacitance, TT (% of limit)  64.32         50.74
+worst slew, FF (% of limit)         76.22         65.62
+worst capacitance, FF (% of limit)  69.05         54.17
+power_mw                            58.99         57.57
+clock_power_mw                      4.27          4.16
+sequential_power_mw                 5.72          4.81
+combinational_power_mw              9.56          9.15
+macro_power_mw                      39.45         39.45
+leakage_power_mw                    1.11          1.11
+ir_drop_pct                         1.15          1.15
+die_area_um2                        29,147        29,147
+placed_cells                        72,710        75,753
+cell_area_um2                       10,068        10,261
+utilisation_pct                     60.25         60.95
+wire_length_um                      669,564       394,516
+vias                                732,885       689,080
+clock skew (ps)                     75.14         67.08
+port skew (ps)                      40.81         38.22
+clock-pin slew (ps)                 36.17         33.54
+clock latency, clk, SS (ps)         538.11        512.39
+==================================  ============  =========
+

@@ -23,7 +23,9 @@ pass on the final netlist. Figures are from the run named in the last
 column (runs/). The flow has changed since 977e937 (scan chains in their
 planned column order, hold delay at stitching, hold repaired at SS and FF
 together before routing, the wire estimate calibrated against extraction,
-`scan_en` timed in the shift mode), and its rebuild is not signed off yet.
+`scan_en` timed in the shift mode). Its first rebuild from a clean
+checkout (run release_1, runs/release.rst) missed hold by 6.9 ps at SS, and
+the rows in `signoff/pending` stand until a rebuild passes.
 
 | target | specification | measured | where from |
 |---|---|---|---|
