@@ -6,8 +6,9 @@ hold +0.16 ps at FF, the worst slew at SS at its 320 ps limit, and a hold
 miss on ``scan_in[0]`` that the ECO met only by a faster capture clock path.
 The scan enable was also timed in no mode, since both SDCs held it by case
 analysis. This record follows the changes made at their causes, the trial
-that judged them at global route, and the release run that rebuilt the
-block from a clean checkout with ``make signoff``.
+that judged them at global route, the first rebuild from a clean checkout
+with ``make signoff`` (release_1), which missed hold, and the second
+(release_2), which was stopped in detailed routing.
 
 Causes found
 ------------
@@ -174,4 +175,35 @@ port skew (ps)                      40.81         38.22
 clock-pin slew (ps)                 36.17         33.54
 clock latency, clk, SS (ps)         538.11        512.39
 ==================================  ============  =========
+
+Second rebuild (run release_2), stopped
+---------------------------------------
+
+``make signoff`` ran again in the same checkout at commit d0d28d3, which
+keeps 25 ps of hold in hand before routing; synthesis, placement and the
+clock trees were the same as release_1's, so the route stage started from
+release_1's tree database. At 25 ps the resizer found 7,074 endpoints under
+the margin, and its first pass took 55 minutes (it had taken minutes at
+16 ps). In all the stage put in 9,076 hold buffers, against 3,194 in
+release_1. On the global routes::
+
+   after repair, ss: worst setup slack 23.3 ps, setup TNS 0.0 ps, worst hold slack 29.0 ps
+   after repair, ff: worst setup slack 312.4 ps, setup TNS 0.0 ps, worst hold slack 25.0 ps
+   after repair: worst slew 65.0% of its limit (207.90 of 320.00 at place6474/A), worst capacitance 55.9% of its limit (12.89 of 23.04 at u_score/_11630_/Y)
+   shift mode, ss, parasitics from the global routes: worst setup slack 570.6 ps, worst hold slack 29.0 ps
+   shift mode, ff, parasitics from the global routes: worst setup slack 869.3 ps, worst hold slack 20.9 ps
+   shift mode, ss: scan_en worst setup slack 4192.8 ps at u_pv/u_step_gate/u_icg_2/SE
+   shift mode, ff: scan_en worst hold slack 94.0 ps at u_pv/scale1_carry[13]$_DFF_P_/SE
+
+Detailed routing went from 17,363 markers to 1,810 and 1,112 in its first
+three passes and stood at 267, 90% through the fourth, when the kernel's
+out-of-memory handler killed it, 1 h 5 min into detailed routing, at
+28.8 GB. A trial of another hold order (the resizer at 16 ps, then buffers
+beside the endpoints under 25 ps), run beside it in a second checkout while
+the first pass was slow, had been stopped from its make, but its own router
+was still running and took the rest of the memory. No database of
+release_2 was finished, and there was no time left in the session for
+another route stage (about 2 h 20 min at this margin). The flow at commit
+d0d28d3 and later is therefore judged at global route only, and the
+design's best finished database stays that of release_1, which misses hold.
 

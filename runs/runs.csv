@@ -31,3 +31,5 @@ global_route_4,168d2e1,global route (run release_1),0.0232,0.000,0.0160,0,,,
 route_4,168d2e1,detailed route (run release_1),0.0255,0.000,-0.0069,0,0,,
 eco_10t,168d2e1,ECO with hold buffers routed again (copy of route_4; stopped at 1428 router markers),,,,,1428,,
 signoff_release1,168d2e1,sign-off of the final database,0.025519,,-0.006897,,0,10260.8,75753
+global_route_5,d0d28d3,global route (run release_2; hold margin 25 ps),0.0233,0.000,0.0250,0,,,
+route_5,d0d28d3,detailed route (run release_2; killed out of memory in the fourth pass at 267 markers),,,,0,267,,

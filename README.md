@@ -6,80 +6,97 @@ west, walks each 16-row query block through the key blocks that an APB-set
 mask keeps (window, stride, global blocks, causal inside the diagonal), keeps
 an exact online softmax, and sends normalized BF16 rows on a 64-bit
 AXI4-Stream to the east. It is one flat level, `blaj_bsa`, on ASAP7 at
-850 MHz (1.176 ns) with seven SRAM macros and about 72,700 cells after
+850 MHz (1.176 ns) with seven SRAM macros and about 75,800 cells after
 the clock trees and repair, at 16 lanes.
 
 ![blaj_bsa routed: metal M2 to M7, supply straps outlined](doc/layout_routed.png)
 
 ## Targets and results
 
-**Signed off: SIGNOFF PASS.** make builds the final database, GDS and
-hand-off views from a clean checkout, and the full `signoff run` on them
-(run signoff_pass, on the database of commit 977e937) passes all 28
-checks that apply, among them slack (setup and hold at SS, TT and FF in
-both modes), electrical, clocks, DRC, LVS, the gate-level bench, IR drop
-and power. Nothing stands in `signoff/pending`. The project's own checks
-pass on the final netlist. Figures are from the run named in the last
-column (runs/). The flow has changed since 977e937 (scan chains in their
-planned column order, hold delay at stitching, hold repaired at SS and FF
-together before routing, the wire estimate calibrated against extraction,
-`scan_en` timed in the shift mode). Its first rebuild from a clean
-checkout (run release_1, runs/release.rst) missed hold by 6.9 ps at SS, and
-the rows in `signoff/pending` stand until a rebuild passes.
+**Not signed off.** The last rebuild that reached a final database, run
+release_1 (a clean-checkout `make signoff` with the flow of commit 168d2e1),
+gives SIGNOFF FAIL: hold misses by 6.9 ps at SS, 2.0 ps at TT and 0.37 ps at
+FF on three endpoints, and the record of figures moved; every other check
+passes, and so do the project's own checks. The flow now keeps 25 ps of hold
+in hand before routing (commit d0d28d3). Its rebuild, run release_2, met
+hold by 29.0 ps at SS and 25.0 ps at FF on global routes, but its detailed
+routing was killed for memory and did not finish, so release 1.0 is not
+made. The last sign-off that passed, signoff_pass, was of the older flow at
+commit 977e937, whose scan chains ran the length of the core. The misses
+stand in `signoff/pending`. Figures are from run release_1 unless the last
+column names another run; runs/release.rst has the records and the
+before-and-after table against signoff_pass.
 
 | target | specification | measured | where from |
 |---|---|---|---|
-| clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | met: +15.6 ps at SS, +226.5 ps at TT, +318.4 ps at FF, routed and extracted | `signoff run` on the final database (run signoff_pass, 977e937), runs/eco.rst |
-| hold | met at every corner, 8 ps uncertainty | met: +0.16 ps at FF, +0.28 ps at SS, +2.4 ps at TT | as above |
-| clock-pin slew | at most 60 ps at TT | 36.2 ps, no pin over | as above |
-| port skew | at most 58.8 ps | 40.8 ps | as above |
-| slew | at most 320 ps | met: no pin over; worst 320.0 ps at SS (rounded), 234.5 ps at TT, 243.9 ps at FF | as above |
+| clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | met: +25.5 ps at SS, +244.2 ps at TT, +321.2 ps at FF, routed and extracted | `signoff run` on release_1's final database |
+| hold | met at every corner, 8 ps uncertainty | **missed**: -6.9 ps at SS, -2.0 ps at TT, -0.37 ps at FF (three endpoints, both modes); +29.0 ps at SS and +25.0 ps at FF on the global routes of release_2 | as above; runs/release.rst |
+| clock-pin slew | at most 60 ps at TT | 33.5 ps, no pin over | as above |
+| port skew | at most 58.8 ps | 38.2 ps (shift), 32.2 ps (func) | as above |
+| slew | at most 320 ps, no pin within a tenth of it | met: worst 258.4 ps at SS (80.7%), 203.7 ps at TT, 210.0 ps at FF | as above |
 | throughput | at most 1,075 cycles a pair | 1,030 | as above (bench) |
 | output latency | at most 14 cycles, the same for every row | 12 for all 384 rows of the workload and 96 of the late run | `make checks` (`scripts/latency.py` on RTL waveforms) |
-| idle power | at most 15% of sustained | 13.5% (2.592 of 19.141 mW) | `make checks` on the final netlist of signoff_pass, TT, extracted, clocks propagated (runs/own_checks.rst) |
-| quarter-load power | at most 40% of sustained | 33.4% (6.390 mW) | as above |
-| total power | (figure) | 58.99 mW with the macros' stated power | run signoff_pass |
+| idle power | at most 15% of sustained | 14.3% (2.538 of 17.735 mW) | `make checks` on release_1's netlist, TT, extracted, clocks propagated (runs/own_checks.rst) |
+| quarter-load power | at most 40% of sustained | 34.1% (6.046 mW) | as above |
+| total power | (figure) | 57.57 mW on the workload, 39.45 mW of it in the macros (their Liberty power and the stated 15.6 mW) | sign-off of release_1 |
 | static IR drop | at most 3% a rail | 1.01% on VDD, 1.15% on VSS | as above |
-| SLVT share | at most 25% of cells | 19.32% (14,047 of 72,710) | `make checks` (`scripts/slvt.tcl`) on the final database |
-| cells | about 50,000 (ceiling 100,000) | 63,359 synthesized, 72,710 placed after the tree and repair | run signoff_pass |
-| outline | about 2:1 at 54% | 232.4 x 118.8 um core (1.96:1), 60.3% utilization | run signoff_pass |
-| scan | full scan, eight chains, chain 7 on `pclk` | 8,867 scan flops, 7 chains of 1,258 to 1,259 on `clk`, 55 on `pclk`; every chain shifts on the final netlist | `scripts/check_floorplan.tcl`, `make checks` (`scripts/scan_shift.sh`) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 pass | run signoff_pass |
+| SLVT share | at most 25% of cells | 18.30% (13,860 of 75,753) | `make checks` (`scripts/slvt.tcl`) on release_1 |
+| cells | about 50,000 (ceiling 100,000) | 63,359 synthesized, 75,753 placed after the tree and repair | sign-off of release_1 |
+| outline | about 2:1 at 54%, die at most 29,500 um2 | 232.4 x 118.8 um core (1.96:1), die 29,147 um2, 60.9% utilization | as above |
+| scan | full scan, eight chains, chain 7 on `pclk` | 8,867 scan flops, 7 chains of 1,258 to 1,259 on `clk`, 55 on `pclk`, stitched in 10.8 um columns; every chain shifts on the final netlist | `scripts/check_floorplan.tcl`, `make checks` (`scripts/scan_shift.sh`) |
+| `scan_en` | timed in the shift mode, 5 ns budget | setup +4,261 ps at SS, hold +137.6 ps at SS and +70.6 ps at FF, extracted | ECO report of release_1 (one corner a session) |
+| hand-off views | timing models agree with flat timing | 928 arcs at SS and at FF, within 0.49 ps; abstract pins on their planned edges | `make checks` (`scripts/view_check.tcl`) on release_1 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; slack (hold), crossings (reset synchronizers in the shift mode, listed since and passing on the same database) and record fail | sign-off of release_1 |
 
-The picture at the top is the final GDS that make builds (`make routed_picture`,
-`scripts/gds_picture.py`): M2 dark blue, M3 vermilion, M4 green, M5 pink,
-M6 amber, M7 sky blue, the M8 and M9 supply straps outlined. The seven
-macros are the tall columns. The placement by unit, at commit 341f504, is
-in `doc/layout.png`.
+The picture at the top is release_1's final GDS (`scripts/gds_picture.py`,
+as `make routed_picture` runs it): M2 dark blue, M3 vermilion, M4 green,
+M5 pink, M6 amber, M7 sky blue, the M8 and M9 supply straps outlined. The
+seven macros are the tall columns. The placement by unit, at commit 341f504,
+is in `doc/layout.png`.
 
 ## What is closed and what is open
 
 Closed: the specification, interface, integration notes and review table;
 the bit-exact model and its cases; the RTL of every unit at 16 lanes, frozen
 at 60dc264 (see the specification, RTL freeze); the testbench (eleven runs)
-with 27 of 30 and 19 of 20 mutants caught and full line coverage, run in CI;
-constraints for `func` and `shift`; synthesis, floorplan, power grid, scan,
-placement; clock trees with the plain registers on a branch of their own
-(runs/clock_tree.rst); global and detailed routing with 0 violations, with
-nets held to 40 loads and a second slew repair at global route
-(runs/routing.rst); the ECO by threshold-voltage swaps, which meets setup,
-hold and slew (runs/eco.rst); fill, GDS and the hand-off views from make;
-the full sign-off run, SIGNOFF PASS, with its record (runs/signoff.csv);
-the project's own checks on the final netlist, each seen to fail on a bad
-input (runs/own_checks.rst).
+with 27 of 30 and 19 of 20 mutants caught by the sign-off's mutant check and
+full line coverage, run in CI; constraints for `func` and `shift`, with
+`scan_en` timed in the shift mode; synthesis, floorplan, power grid, scan
+(chains stitched in 10.8 um columns, hold delay at the chain heads, the scan
+enable's tree from its pin), placement; clock trees (runs/clock_tree.rst);
+a wire estimate calibrated against extraction (runs/rc_correlation.rst);
+global and detailed routing with slew, capacitance and hold repaired before
+routing at SS and FF together, with margins taken from that correlation
+(runs/routing.rst, runs/release.rst); the ECO by threshold-voltage swaps,
+which touches no clock-tree cell for hold and lists hold from one-corner
+sessions; fill, GDS and the hand-off views from make, with own checks of
+the timing models, the abstract and the clock insertion; the project's own
+checks, each seen to fail on a bad input (runs/own_checks.rst); the
+reconciliation of the two power figures, which agree within 1.3% once the
+macros' own power is counted on both sides (runs/own_checks.rst). CI took
+622 s on this machine.
 
-Open (nothing that sign-off fails; weaknesses of the result):
-- Margins are thin. Setup is +15.6 ps at SS, hold +0.16 ps at FF and
-  +0.28 ps at SS, and the worst slew at SS, on a scan input in the softmax,
-  reads 320.0 ps against the 320 ps limit. Any change to the routed
-  database needs a new sign-off run.
-- The first scan input path (`scan_in[0]`) meets hold only through faster
-  flavours on its capture clock path; buffering long scan-chain wires and
-  scan ports at stitching would give it margin before routing.
-- The flow's wire estimate before routing reads much less resistance than
-  the extraction on nets with many pins on M2 and M3 (181 against 318 ps of
-  slew at SS on the net that failed route_2's sign-off). The fanout limit
-  covers that case, and the estimate itself is not recalibrated.
+Open:
+- Sign-off. Hold misses on release_1 by up to 6.9 ps at SS, on paths from
+  the plain registers' clock branch to registers behind a clock gate with a
+  long delay chain; the two branches moved apart by at least 23 ps between
+  the estimate and the extraction. The flow at d0d28d3 keeps 25 ps of hold
+  before routing, met on the global routes of release_2, whose detailed
+  routing was killed for memory (a stopped trial's router was still
+  running beside it). The next step is that rebuild, run alone, then
+  `signoff run --release --record` and release 1.0.
+- The wire estimate reads the clock tree's branches apart from the
+  extraction (about 41 ps earlier at SS, and unequally by branch), and
+  the timer's wire delay on extracted nets reads about 1.2 times the
+  estimate's on the median net while the Elmore delays agree. Neither is
+  explained, and the 25 ps hold margin pays for both: 9,076 hold buffers
+  against 3,194 at 16 ps.
+- Buffers put in by the ECO and routed again do not converge: the router
+  takes every net again (1,428 markers after two passes on release_1's
+  database, runs/release.rst), so the ECO swaps flavours only.
+- The idle power ratio is 14.3% against 15%, closer than before, because
+  the sustained power fell by 1.4 mW (to 17.735 mW) with the rebuild while
+  the idle power stayed near 2.5 mW.
 - Mutants that survive the sign-off's mutant check: two NaN and mask terms in
   the softmax that no input makes visible at a port (the alpha operand's
   masked flag is never read, and a NaN score of an unmasked key already makes
@@ -91,10 +108,11 @@ Open (nothing that sign-off fails; weaknesses of the result):
   stage B. Replayed on the sign-off's mutated design, it fails on the l
   enable's mutant in all eleven runs and on the product enable's mutant in
   the ten that hold a step (all but idle), and passes with no mutant on.
-- The cell count is 27% over the plan's estimate of 50,000; eight lanes would
-  miss the throughput goal, so 16 stay (runs/trial_netlist.rst).
-- The clock-tree, routing and ECO stages each load the two timing corners
-  with the same few lines; they are not shared.
+- The timing models give each output only its latest clock-to-output; the
+  earliest flat arrival is up to 34.0 ps lower at SS (doc/integration.rst).
+- The cell count is 51% over the plan's estimate of 50,000 on release_1, and
+  more with the larger hold margin; eight lanes would miss the throughput
+  goal, so 16 stay (runs/trial_netlist.rst).
 
 ## Building
 
@@ -110,7 +128,7 @@ KLayout and Python 3 (standard library only).
 | `make route`, `make eco`, `make finish` | clock trees, routing, ECO (threshold-voltage swaps), fill, final database, GDS |
 | `make routed_picture` | the metal of the final GDS as `doc/layout_routed.png` (KLayout's Python in `$PYTHON_EXE`) |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
-| `make checks` | the project's own checks: power ratios, output latency, SLVT share, scan shift, four-state |
+| `make checks` | the project's own checks: power ratios, output latency, SLVT share, scan shift, four-state, timing models and abstract against the database, clock insertion |
 | `make negative_checks` | each own check run on a planted bad input, which it must fail |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/blaj_bsa.toml` and the own checks |
 | `python3 model/gen_cases.py` | regenerates the bench cases from the model |
@@ -127,6 +145,6 @@ KLayout and Python 3 (standard library only).
 | `tb/` | self-checking top-level testbench and the benches of the own checks |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/`, `Makefile` | synthesis settings and the Tcl stages from floorplan to GDS |
-| `scripts/` | floorplan check, power, latency, SLVT, scan shift and four-state checks |
-| `signoff/` | sign-off configuration and locked limits; open items would stand in `signoff/pending`, which is empty and so absent |
+| `scripts/` | floorplan check, power, latency, SLVT, scan shift, four-state, view and clock checks; wire calibration; sign-off tables |
+| `signoff/` | sign-off configuration, locked limits, and the open items in `signoff/pending` |
 | `runs/` | table of runs and a record of each run that decided something |
