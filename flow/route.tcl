@@ -82,9 +82,9 @@ close $report
 # limit. Hold lost up to 16 ps at a register from global route to
 # extraction on route_3, and on release_1, repaired with 16 ps, two
 # endpoints at SS lost at least 23.2 and 18.4 ps and one at FF at least
-# 16.4 ps (runs/release.rst), so hold keeps 25 ps at SS and FF together. Setup keeps
-# 20 ps, since the worst endpoint lost 11.6 ps. Then the changed nets are
-# routed again.
+# 16.4 ps (runs/release.rst), so hold keeps 25 ps at SS and FF together.
+# Setup keeps 20 ps, since the worst endpoint lost 11.6 ps. Then the
+# changed nets are routed again.
 set slew_margin 35
 set cap_margin 38
 set hold_margin 25
