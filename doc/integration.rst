@@ -7,22 +7,15 @@ block, and its north edge the APB bus. Port and register behaviour is
 specified in *Blaj-BSA interface*, and these notes cover what the chip team
 needs to place, connect, time and power the block.
 
-Figures below come from run release_1, the final database that
-``make signoff`` built from a clean checkout of commit 168d2e1, and from the
-views that it wrote from that database. Sign-off figures are from the
-sign-off command's run on release_1, recorded in *Closure and release run*,
-section First rebuild. The power, latency and scan figures are from
-``make checks`` on the same database (recorded in *Own checks on bad
-inputs*, section Release run results), and the view and clock figures from
-the checks ``view_check`` and ``clock_insertion`` of that ``make checks``.
-
-Run release_1 did not pass sign-off. Hold missed by 6.9 ps at SS (two
-endpoints), by 2.0 ps at TT and by 0.37 ps at FF, in both modes. The
-crossing check also failed in the shift mode, where the reset synchronizers
-were not yet listed, and so did the record of sign-off figures. A rebuild
-with 25 ps of hold margin before routing, against 16 ps in release_1, is
-under way and has not been signed off, so the timing figures below are
-those of a block that misses hold.
+Figures below come from run release_3, the final database that
+``make signoff`` built from a clean checkout of commit 7e5e011 (release
+1.0), and from the views that it wrote from that database. Sign-off figures
+are from the sign-off command's runs on release_3, which gave SIGNOFF PASS,
+recorded in *Closure and release run*, section Third rebuild. The power,
+latency and scan figures are from ``make checks`` on the same database
+(recorded in *Own checks on bad inputs*, section Release run results), and
+the view and clock figures from the checks ``view_check`` and
+``clock_insertion`` of that ``make checks``.
 
 Placement in the tile
 ---------------------
@@ -139,13 +132,13 @@ ports, their edges with the floorplan's ``pin_edges``, the supply pins with
 M8 and M9, and checks that no obstruction covers a pin.
 
 ======================================== ============ ============
-``view_check``, run on release_1's       SS           FF
+``view_check``, run on release_3's       SS           FF
 database and views
 ======================================== ============ ============
 arcs compared                            928          928
 largest setup or hold difference         0.00 ps      0.00 ps
-largest clock-to-output difference       0.49 ps      0.49 ps
-earliest flat clock-to-output below      34.0 ps      15.8 ps
+largest clock-to-output difference       0.82 ps      0.82 ps
+earliest flat clock-to-output below      34.5 ps      15.5 ps
 the model's (not judged)
 LEF pins on their planned edges          300 of 300
 ======================================== ============ ============
@@ -154,8 +147,8 @@ Two things are outside the models, and the tile's timing has to allow for
 them:
 
 - The model's clock-to-output is the latest arrival, so a hold check at the
-  receiver sees no earlier one. The earliest flat arrival is up to 34.0 ps
-  earlier at SS (``m_axis_tdata[6]``) and 15.8 ps at FF (``scan_out[6]``).
+  receiver sees no earlier one. The earliest flat arrival is up to 34.5 ps
+  earlier at SS (``m_axis_tdata[6]``) and 15.5 ps at FF (``scan_out[6]``).
 - A slow edge at a clock pin lengthens the block's tree. Behind the
   specification's BUFx2 port driver the mean insertion is 46 ps more at SS
   than from a sharp edge (see Clocks), of which the driver's own delay is
@@ -179,34 +172,37 @@ pin, that delay included (mean in the last column).
 ======== ====== =========== ====== ========================== ========= ============
 clock    corner sinks       count  minimum / mean / maximum   skew      behind BUFx2
 ======== ====== =========== ====== ========================== ========= ============
-``clk``  SS     registers   8,812  436.0 / 476.9 / 506.5 ps   70.5 ps   522.9 ps
-``clk``  SS     macros      7      411.8 / 435.0 / 475.4 ps   63.6 ps
-``clk``  SS     all         8,819                             94.7 ps
-``pclk`` SS     registers   55     66.6 / 69.9 / 73.5 ps      6.9 ps    88.9 ps
-``clk``  FF     registers   8,812  239.9 / 257.0 / 274.3 ps   34.4 ps   273.3 ps
-``clk``  FF     macros      7      217.7 / 228.4 / 248.2 ps   30.5 ps
-``clk``  FF     all         8,819                             56.6 ps
-``pclk`` FF     registers   55     36.5 / 38.7 / 41.4 ps      4.9 ps    46.6 ps
+``clk``  SS     registers   8,812  436.7 / 478.0 / 509.1 ps   72.4 ps   523.8 ps
+``clk``  SS     macros      7      411.8 / 436.4 / 477.9 ps   66.1 ps
+``clk``  SS     all         8,819                             97.3 ps
+``pclk`` SS     registers   55     67.0 / 70.3 / 73.7 ps      6.8 ps    90.1 ps
+``clk``  FF     registers   8,812  241.8 / 257.6 / 275.7 ps   33.9 ps   273.8 ps
+``clk``  FF     macros      7      217.7 / 229.5 / 250.0 ps   32.3 ps
+``clk``  FF     all         8,819                             58.0 ps
+``pclk`` FF     registers   55     36.9 / 39.0 / 41.5 ps      4.7 ps    47.2 ps
 ======== ====== =========== ====== ========================== ========= ============
 
-The models' ``max_clock_tree_path`` of ``clk`` (rising) is 506.5 ps at SS and
-274.3 ps at FF, the same as the latest register above. Their
-``min_clock_tree_path`` (401.7 ps at SS, 212.3 ps at FF) is 10 ps and 5 ps
-below our earliest macro, and we have not traced which pin sets it.
-Sign-off (run release_1) reads the mean ``clk`` arrival at the registers
-as 512 ps at SS and 268 ps at FF, behind the specification's port driver,
-and a port skew of 32.2 ps at SS in ``func`` against its limit of 58.8 ps.
+The models' ``max_clock_tree_path`` of ``clk`` (rising) is 509.1 ps at SS and
+275.7 ps at FF, the same as the latest register above. Their
+``min_clock_tree_path`` (401.8 ps at SS, 212.3 ps at FF) is 10.0 ps and 5.4 ps
+below our earliest macro, and which pin sets it has not been traced.
+Sign-off (run release_3) reads the mean ``clk`` arrival at the registers
+as 513 ps at SS and 269 ps at FF, behind the specification's port driver,
+and a port skew of 33.3 ps at SS in ``func`` against its limit of 58.8 ps.
 In ``shift``, where ``scan_en`` makes every ``clk`` register a port
-register, the port skew is 38.2 ps against 0.5 ns, and that is the figure
+register, the port skew is 38.5 ps against 0.5 ns, and that is the figure
 the sign-off report lists as port skew.
 
-Sign-off of release_1 read setup slack of +25.5 ps at SS, +244.2 ps at TT
-and +321.2 ps at FF in ``func``, but hold slack of -6.9 ps at SS, -2.0 ps
-at TT and -0.37 ps at FF, in ``shift`` as well. The worst hold path runs
+Sign-off of release_3 read setup slack of +32.0 ps at SS, +220.2 ps at TT
+and +298.0 ps at FF in ``func``, and hold slack of +4.86 ps at SS, +7.64 ps
+at TT and +7.81 ps at FF, the same in ``shift``. The worst hold path runs
 from ``u_sched/a_row[1]`` to ``u_score/step_row[1]``, between two branches
-of the ``clk`` tree that moved apart from the wire estimate to extraction.
-The rebuild with the larger hold margin before routing has not been signed
-off yet.
+of the ``clk`` tree that move apart by about 24 ps from the wire estimate
+to extraction; the flow keeps 25 ps of hold in hand before routing for it.
+Release_3 keeps only 4.86 ps of hold at SS on that path, so a top whose
+flat timing reads the block's paths differently from the block alone (other
+parasitics at its edges, other derates) should time hold inside the block
+from its netlist and parasitics, not rest on the models for it.
 
 Port timing
 -----------
@@ -272,27 +268,27 @@ it would break the handshake.
 
 Seen from the block's clock pin, as the models give it, the worst arcs of
 each interface are these (setup and clock-to-output from the SS model, hold
-from the FF model, clock-to-output at 4 fF). The models are those of
-release_1, which missed hold inside the block (see Clocks):
+from the FF model, clock-to-output at 4 fF, interpolated linearly in the
+model's load table). The models are those of release_3:
 
 ============================================== ============ =========== ===============
 ports                                          setup (SS)   hold (FF)   clock-to-output
                                                                         (SS)
 ============================================== ============ =========== ===============
-``s_axis_tdata``                               -149.0 ps    196.8 ps
-``s_axis_tvalid``, ``tlast``, ``tuser``        -104.0 ps    188.7 ps
-``m_axis_tready``                              -18.0 ps     173.8 ps
-``m_axis_*`` outputs                                                    752.5 ps
-``s_axis_tready``                                                       685.0 ps
-``apb_*`` inputs, against ``apb_pclk``         364.8 ps     6.4 ps
-``apb_*`` outputs, against ``apb_pclk``                                 288.9 ps
-``scan_in[6:0]``, ``scan_out[6:0]``            -244.3 ps    219.2 ps    751.7 ps
-``scan_in[7]``, ``scan_out[7]``                65.5 ps      -16.8 ps    325.2 ps
+``s_axis_tdata``                               -132.0 ps    188.1 ps
+``s_axis_tvalid``, ``tlast``, ``tuser``        -82.9 ps     173.1 ps
+``m_axis_tready``                              4.2 ps       159.3 ps
+``m_axis_*`` outputs                                                    748.0 ps
+``s_axis_tready``                                                       682.4 ps
+``apb_*`` inputs, against ``apb_pclk``         388.5 ps     0.0 ps
+``apb_*`` outputs, against ``apb_pclk``                                 289.8 ps
+``scan_in[6:0]``, ``scan_out[6:0]``            -221.2 ps    194.1 ps    751.0 ps
+``scan_in[7]``, ``scan_out[7]``                68.1 ps      -19.9 ps    322.6 ps
 ============================================== ============ =========== ===============
 
-For example, ``s_axis_tdata`` may reach the pin up to 149 ps after the
+For example, ``s_axis_tdata`` may reach the pin up to 132 ps after the
 capturing ``clk`` edge reaches the block's ``clk`` pin, and must then be held
-for 197 ps after that edge at FF. The tile's tree therefore reaches the
+for 188 ps after that edge at FF. The tile's tree therefore reaches the
 block's ``clk`` pin about one insertion delay ahead of the neighbours'
 registers, as the budgets above assume.
 
@@ -327,7 +323,7 @@ the address of column 63 of a row's last step to the edge that puts the beat
 of columns 60 to 63 on the port. It is 12 cycles for every row while
 ``m_axis_tready`` stays high, within the specification's bound of 14 (384
 rows of the workload run and 96 of the late-tile run). ``make checks`` of
-release_1 measures it on the RTL, and sign-off proved release_1's netlist
+release_3 measures it on the RTL, and sign-off proved release_3's netlist
 equal to the RTL with ``scan_en`` low. Back-pressure is allowed at any time.
 It delays rows and slows the engine, but no beat is lost. After a stream error or a
 core reset the receiver must discard the incomplete row or sequence that it
@@ -392,7 +388,7 @@ chain    ports                                flops   polarity
 ======== ==================================== ======= =============
 
 Every chain shifted 96 bits at its length and polarity in the gate-level
-shift simulation of the final netlist (``make checks`` on release_1's
+shift simulation of the final netlist (``make checks`` on release_3's
 netlist). The 8,867 scan flops and the clock gates take ``scan_en`` through
 a buffer tree of four levels (609, 58, 8 and 1 buffers) that the scan stage
 builds by location from its south pin. In ``shift`` mode ``scan_en`` is
@@ -403,18 +399,18 @@ and it must be low in functional operation. Its paths to the SE pins of the
 crossing bounds of the shift mode start at registers, not at ports. That
 assumes the tester runs both clocks from one edge in shift.
 
-In release_1 the worst setup slack of ``scan_en`` in shift was +4,261 ps at
-SS and +4,580 ps at FF, and its worst hold slack +137.6 ps at SS and
-+70.6 ps at FF (the ECO's timing of the extracted database). The shift mode
-as a whole still missed hold, on the same endpoints as ``func`` (see
-Clocks).
+In release_3 the worst setup slack of ``scan_en`` in shift was +4,262 ps at
+SS and +4,583 ps at FF, and its worst hold slack +138.3 ps at SS and
++71.9 ps at FF (the ECO's timing of the extracted database, one corner a
+session). The shift mode as a whole met hold by 4.86 ps at SS, on the same
+endpoint as ``func`` (see Clocks).
 
 Power and IR drop
 -----------------
 
 Standard-cell power is measured at TT from the gate-level runs of the final
 netlist with extracted parasitics and propagated clocks (``make checks`` on
-release_1's database). The macros are abstract models, so their share is an
+release_3's database). The macros are abstract models, so their share is an
 estimate. The specification states 3.0 mW for each 256x128 macro and 1.2 mW for each
 two-port macro, 15.6 mW for the seven, and sign-off's IR analysis takes
 those figures.
@@ -422,21 +418,21 @@ those figures.
 =================== ================= ==================== =================================
 load                standard cells    share of sustained   limit
 =================== ================= ==================== =================================
-sustained           17.735 mW         100%
-quarter load        6.046 mW          34.1%                40%
-idle                2.538 mW          14.3%                15%
+sustained           17.991 mW         100%
+quarter load        6.103 mW          33.9%                40%
+idle                2.540 mW          14.1%                15%
 =================== ================= ==================== =================================
 
-With the macros at their stated power, the block takes about 33.3 mW in the
-sustained run, an estimate. Sign-off's power check (run release_1) gives
-57.57 mW at TT over the whole workload run, of which it puts 39.45 mW in the
+With the macros at their stated power, the block takes about 33.6 mW in the
+sustained run, an estimate. Sign-off's power check (run release_3) gives
+57.83 mW at TT over the whole workload run, of which it puts 39.45 mW in the
 macros (their Liberty models and the stated 15.6 mW). That share rests on
 the abstract macro models as well, so it is an estimate too. We have no idle
 or quarter-load figure for the macros.
 
 Static IR drop is judged at 3% on each rail, counted from the M9 supply
-pins, with the stated macro power. Sign-off (run release_1) reads 1.01%
-(7.05 mV) on ``VDD`` and 1.15% (8.05 mV) on ``VSS``, both worst at
+pins, with the stated macro power. Sign-off (run release_3) reads 1.01%
+(7.05 mV) on ``VDD`` and 1.15% (8.06 mV) on ``VSS``, both worst at
 ``u_acc``, with ideal supplies on all 21 ``VDD`` and 22 ``VSS`` pin shapes
 on M9. The block therefore claims 3% of the chip's drop at the cells and
 uses 1.15 points of it. In the chip the drop of the top grid down to the M9 straps

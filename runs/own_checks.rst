@@ -312,18 +312,19 @@ Release run results
 -------------------
 
 ``make checks`` on the final database, netlist and TT parasitics of run
-release_1, which ``make signoff`` built from a clean checkout of commit
-168d2e1. Release_1 is the first rebuild since signoff_pass, and it failed
-sign-off on hold (-6.9 ps at SS, -2.0 ps at TT and -0.37 ps at FF, see
-*Closure and release run*). All seven own checks passed on it.
+release_3, which ``make signoff`` built from a clean checkout of commit
+7e5e011 and which passed sign-off (release 1.0, see *Closure and release
+run*). All seven own checks passed on it. Release_1, the first rebuild
+since signoff_pass (commit 168d2e1), failed sign-off on hold; its figures
+stand in the last table for comparison.
 
 The power script, from ``power/power.log`` and ``power.txt`` of the run's
 check folder::
 
-   power idle: standard cells 2.538 mW, 250784 of 250796 pins from the VCD
-   power quarter: standard cells 6.046 mW, 250784 of 250796 pins from the VCD
-   power workload: standard cells 17.735 mW, 250784 of 250796 pins from the VCD
-   PASS power: idle 2.538 mW (14.3%, limit 15%), quarter 6.046 mW (34.1%, limit 40%), sustained 17.735 mW; TT, standard cells, final.odb, parasitics from final_tt.spef, propagated clocks
+   power idle: standard cells 2.540 mW, 262548 of 262560 pins from the VCD
+   power quarter: standard cells 6.103 mW, 262548 of 262560 pins from the VCD
+   power workload: standard cells 17.991 mW, 262548 of 262560 pins from the VCD
+   PASS power: idle 2.540 mW (14.1%, limit 15%), quarter 6.103 mW (33.9%, limit 40%), sustained 17.991 mW; TT, standard cells, final.odb, parasitics from final_tt.spef, propagated clocks
 
 The sustained window, from ``power/workload.log``::
 
@@ -341,19 +342,22 @@ The latency script, from ``latency/workload.log``, ``latency/late.log`` and
    PASS latency: 12 cycles for every row (bound 14); workload 384 rows at 12; late 96 rows at 12; RTL
 
 Against power_final_2, the same script on signoff_pass's netlist, the
-sustained figure fell by 1.41 mW, most of it (0.89 mW) in the registers'
-switching power, which went from 1.484 to 0.597 mW. That fits the scan links, which now
-join neighbours in 10.8 um columns and no longer run the core height. Idle
-fell by only 0.054 mW, so its share rose to 14.3% and is 0.7 points under
-the limit.
+sustained figure of release_1 fell by 1.41 mW, most of it (0.89 mW) in the
+registers' switching power, which went from 1.484 to 0.597 mW. That fits
+the scan links, which now join neighbours in 10.8 um columns and no longer
+run the core height. Release_3 has the same placement and 5,882 more cells,
+as many as the hold buffers that the larger margin added (9,076 against
+3,194): its sustained figure
+is 0.26 mW above release_1's, most of it combinational, and idle stayed at
+2.54 mW, so the idle share is 14.1%, 0.9 points under the limit.
 
-========================= ======================= =======================
-figure                    power_final_2           release_1
-========================= ======================= =======================
-idle                      2.592 mW (13.5%)        2.538 mW (14.3%)
-quarter load              6.390 mW (33.4%)        6.046 mW (34.1%)
-sustained                 19.141 mW               17.735 mW
-registers, sustained      5.710 mW                4.809 mW
-clock network, sustained  4.318 mW                4.208 mW
-combinational, sustained  9.113 mW                8.718 mW
-========================= ======================= =======================
+========================= ======================= ======================= =======================
+figure                    power_final_2           release_1               release_3
+========================= ======================= ======================= =======================
+idle                      2.592 mW (13.5%)        2.538 mW (14.3%)        2.540 mW (14.1%)
+quarter load              6.390 mW (33.4%)        6.046 mW (34.1%)        6.103 mW (33.9%)
+sustained                 19.141 mW               17.735 mW               17.991 mW
+registers, sustained      5.710 mW                4.809 mW                4.788 mW
+clock network, sustained  4.318 mW                4.208 mW                4.213 mW
+combinational, sustained  9.113 mW                8.718 mW                8.990 mW
+========================= ======================= ======================= =======================

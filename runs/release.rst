@@ -7,8 +7,9 @@ miss on ``scan_in[0]`` that the ECO met only by a faster capture clock path.
 The scan enable was also timed in no mode, since both SDCs held it by case
 analysis. This record follows the changes made at their causes, the trial
 that judged them at global route, the first rebuild from a clean checkout
-with ``make signoff`` (release_1), which missed hold, and the second
-(release_2), which was stopped in detailed routing.
+with ``make signoff`` (release_1), which missed hold, the second
+(release_2), which was stopped in detailed routing, and the third
+(release_3), which passed sign-off with ``--release`` and is release 1.0.
 
 Causes found
 ------------
@@ -207,3 +208,143 @@ another route stage (about 2 h 20 min at this margin). The flow at commit
 d0d28d3 and later is therefore judged at global route only, and the
 design's best finished database stays that of release_1, which misses hold.
 
+
+Third rebuild (run release_3), signed off
+-----------------------------------------
+
+``make signoff`` ran alone from a clean checkout of commit 7e5e011, whose
+flow is that of d0d28d3 (25 ps of hold in hand before routing); the later
+commits changed records and a comment only. Synthesis, placement, the
+clock trees and the global routes came out as in release_1 and release_2,
+figure for figure. Stage times on this machine: synthesis 129 s, floorplan
+and grid 45 s, global placement 402 s, placement 121 s, clock trees 218 s,
+routing 6,370 s, ECO 282 s, finish 43 s, views 82 s.
+
+The route stage's first hold pass found 7,074 endpoints under 25 ps and put
+7,614 buffers in (55 minutes), the next ones 1,353 and 10, then 74 beside
+endpoints and 25 after the last slew repair: 9,076 in all. On the global
+routes, as in release_2::
+
+   after repair, ss: worst setup slack 23.3 ps, setup TNS 0.0 ps, worst hold slack 29.0 ps
+   after repair, ff: worst setup slack 312.4 ps, setup TNS 0.0 ps, worst hold slack 25.0 ps
+   after repair: worst slew 65.0% of its limit (207.90 of 320.00 at place6474/A), worst capacitance 55.9% of its limit (12.89 of 23.04 at u_score/_11630_/Y)
+
+Detailed routing took 55 minutes on 12 threads, in eight passes from
+17,363 markers to none (1,810, 1,112, 14, 1, 1, 3, 0), at a peak of
+29.6 GB with nothing else running. Extracted, in the ECO stage::
+
+   routed, ss: worst setup slack 32.0 ps, setup TNS 0.0 ps, worst hold slack 4.9 ps
+   routed, ff: worst setup slack 298.2 ps, setup TNS 0.0 ps, worst hold slack 7.8 ps
+   routed: worst slew 86.1% of its limit (247.87 of 288.00 at u_out/_05593_/A), worst capacitance 55.8% of its limit (12.86 of 23.04 at u_score/_11630_/Y)
+   misses as routed: setup 0, hold 0, slew or capacitance 0, clock pins over 50 ps 0
+   hold: u_score/step_row[1]$_DFF_P_/D at 4.86 ps, shift at ss
+   shift mode, ss: scan_en worst setup slack 4262.2 ps at u_pv/u_step_gate/u_icg_2/SE
+   shift mode, ss: scan_en worst hold slack 138.3 ps at u_out/product_sum[47]$_DFF_P_/SE
+   shift mode, ff: scan_en worst setup slack 4582.9 ps at u_pv/u_step_gate/u_icg_2/SE
+   shift mode, ff: scan_en worst hold slack 71.9 ps at u_pv/vbank1_word[6]$_DFF_P_/SE
+
+The ECO had nothing to swap. The worst hold endpoint is again
+``u_score/step_row[1]``, reached from ``u_sched/a_row[1]``, release_1's
+worst. Timed on the global routes of the same database (a session of its
+own with both corners loaded), that path had 28.98 ps at SS and 26.03 ps
+at FF; extracted it has 4.86 ps at SS. It lost 24.1 ps, where release_1's
+lost 23.2 ps from a 16 ps margin, so the 25 ps margin held with little to
+spare, and the loss itself is still not explained (see the README's open
+items).
+
+Sign-off, in three runs on the same database: the run of ``make signoff``
+failed only on the hold row of ``signoff/pending``, under which nothing
+failed any more, with the record open under its row; both rows were then
+removed (commit 61ee409). ``signoff run --release`` refuses ``--record`` in
+the same run, so the record was written by a run of its own and the
+release run followed it.
+
+Hold by mode and corner, on the global routes (the route stage's timing,
+the shift mode one corner a session) and extracted (sign-off), with the
+scan enable's paths and the own power figures, against signoff_pass
+(route_3's database; its global-route figures are route_3's):
+
+========================================= ==================== ====================
+figure                                    signoff_pass         release_3
+========================================= ==================== ====================
+hold, func, SS, global routes             +16.1 ps             +29.0 ps
+hold, func, FF, global routes             +12.0 ps             +25.0 ps
+hold, shift, SS, global routes            not run              +29.0 ps
+hold, shift, FF, global routes            not run              +20.9 ps
+hold, func and shift, SS, extracted       +0.28 ps             +4.86 ps
+hold, func and shift, TT, extracted       +2.36 ps             +7.64 ps
+hold, func and shift, FF, extracted       +0.16 ps             +7.81 ps
+clock-tree cells swapped by the ECO       for hold, yes        none
+``scan_en`` setup, shift, SS and FF       not timed            +4,262.2 and +4,582.9 ps
+``scan_en`` hold, shift, SS and FF        not timed            +138.3 and +71.9 ps
+standard cells, sustained (own check)     19.141 mW            17.991 mW
+idle, share of sustained (own check)      13.5%                14.1%
+quarter load, share (own check)           33.4%                33.9%
+========================================= ==================== ====================
+
+The own power figures of signoff_pass are those of power_final_2, the same
+script on its netlist (runs/own_checks.rst).
+
+The release run's verdict::
+
+   PASS  slack        36 of 36 items passed, 166 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS blaj_bsa: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock was not applicable there because the run's checkout had no locked
+copy beside it to compare; ``signoff run --only lock`` in the working
+checkout passed (2 of 2 items). All seven own checks of ``make checks``
+passed on the same database (runs/own_checks.rst, Release run results);
+their result lines::
+
+   PASS power: idle 2.540 mW (14.1%, limit 15%), quarter 6.103 mW (33.9%, limit 40%), sustained 17.991 mW; TT, standard cells, final.odb, parasitics from final_tt.spef, propagated clocks
+   PASS latency: 12 cycles for every row (bound 14); workload 384 rows at 12; late 96 rows at 12; RTL
+   PASS slvt: 13861 of 81635 cells SLVT (16.98%, limit 25%), 303025 taps, fill and macros aside; final.odb
+   PASS scan_shift: every chain shifts 96 bits at its length and polarity; chains (index=flops) 0=1259 1=1259 2=1259 3=1259 4=1259 5=1259 6=1258 7=55; final.v, Icarus, 90 s
+   PASS xcheck: unknown control outputs in 0 checks; 4822 clk and 564 pclk cycles checked, 768 west beats, 1024 east beats (64 rows) of 1024; RTL, Icarus, 111 s
+   PASS view_check: ... ss: 928 arcs, largest difference setup 0.00, hold 0.00, clock-to-output 0.82 ps (tolerance 1, 1 and 2 ps) ... ff: 928 arcs, largest difference setup 0.00, hold 0.00, clock-to-output 0.82 ps
+   PASS clock_insertion: ss: ... clk registers 8812 437/478/509, clk macros 7 412/436/478, clk skew 97, pclk registers 55 67/70/74, pclk skew 7 ... ff: ... clk registers 8812 242/258/276, clk macros 7 218/230/250, clk skew 58, pclk registers 55 37/39/42, pclk skew 5
+
+Before and after, against signoff_pass, the last sign-off before release 1.0:
+
+Generated by scripts/signoff_table.py from the sign-off reports of signoff_pass and release_3.
+
+==================================  ============  =========
+figure                              signoff_pass  release_3
+==================================  ============  =========
+setup slack, func, SS (ps)          15.55         31.99
+hold slack, func, SS (ps)           0.28          4.86
+setup slack, func, TT (ps)          226.51        220.22
+hold slack, func, TT (ps)           2.36          7.64
+setup slack, func, FF (ps)          318.38        297.97
+hold slack, func, FF (ps)           0.16          7.81
+setup slack, shift, SS (ps)         600.33        587.29
+hold slack, shift, SS (ps)          0.28          4.86
+setup slack, shift, TT (ps)         780.65        768.76
+hold slack, shift, TT (ps)          2.36          7.64
+setup slack, shift, FF (ps)         872.78        864.04
+hold slack, shift, FF (ps)          0.16          7.81
+worst slew, SS (% of limit)         100.00        77.47
+worst capacitance, SS (% of limit)  61.20         50.04
+worst slew, TT (% of limit)         73.28         65.06
+worst capacitance, TT (% of limit)  64.32         52.34
+worst slew, FF (% of limit)         76.22         67.25
+worst capacitance, FF (% of limit)  69.05         55.82
+power_mw                            58.99         57.83
+clock_power_mw                      4.27          4.16
+sequential_power_mw                 5.72          4.79
+combinational_power_mw              9.56          9.43
+macro_power_mw                      39.45         39.45
+leakage_power_mw                    1.11          1.11
+ir_drop_pct                         1.15          1.15
+die_area_um2                        29,147        29,147
+placed_cells                        72,710        81,635
+cell_area_um2                       10,068        10,689
+utilisation_pct                     60.25         62.50
+wire_length_um                      669,564       400,666
+vias                                732,885       719,446
+clock skew (ps)                     75.14         68.90
+port skew (ps)                      40.81         38.53
+clock-pin slew (ps)                 36.17         32.69
+clock latency, clk, SS (ps)         538.11        513.37
+==================================  ============  =========

@@ -33,3 +33,6 @@ eco_10t,168d2e1,ECO with hold buffers routed again (copy of route_4; stopped at 
 signoff_release1,168d2e1,sign-off of the final database,0.025519,,-0.006897,,0,10260.8,75753
 global_route_5,d0d28d3,global route (run release_2; hold margin 25 ps),0.0233,0.000,0.0250,0,,,
 route_5,d0d28d3,detailed route (run release_2; killed out of memory in the fourth pass at 267 markers),,,,0,267,,
+global_route_6,7e5e011,global route (run release_3; hold margin 25 ps),0.0233,0.000,0.0250,0,,,
+route_6,7e5e011,detailed route (run release_3; 8 passes; extracted in the ECO stage; no swap needed),0.0320,0.000,0.0049,0,0,,
+signoff_release3,7e5e011,sign-off of the final database (release 1.0; SIGNOFF PASS with --release),0.031992,,0.004856,,0,10688.6,81635

@@ -6,49 +6,44 @@ west, walks each 16-row query block through the key blocks that an APB-set
 mask keeps (window, stride, global blocks, causal inside the diagonal), keeps
 an exact online softmax, and sends normalized BF16 rows on a 64-bit
 AXI4-Stream to the east. It is one flat level, `blaj_bsa`, on ASAP7 at
-850 MHz (1.176 ns) with seven SRAM macros and about 75,800 cells after
+850 MHz (1.176 ns) with seven SRAM macros and about 81,600 cells after
 the clock trees and repair, at 16 lanes.
 
 ![blaj_bsa routed: metal M2 to M7, supply straps outlined](doc/layout_routed.png)
 
 ## Targets and results
 
-**Not signed off.** The last rebuild that reached a final database, run
-release_1 (a clean-checkout `make signoff` with the flow of commit 168d2e1),
-gives SIGNOFF FAIL: hold misses by 6.9 ps at SS, 2.0 ps at TT and 0.37 ps at
-FF on three endpoints, and the record of figures moved; every other check
-passes, and so do the project's own checks. The flow now keeps 25 ps of hold
-in hand before routing (commit d0d28d3). Its rebuild, run release_2, met
-hold by 29.0 ps at SS and 25.0 ps at FF on global routes, but its detailed
-routing was killed for memory and did not finish, so release 1.0 is not
-made. The last sign-off that passed, signoff_pass, was of the older flow at
-commit 977e937, whose scan chains ran the length of the core. The misses
-stand in `signoff/pending`. Figures are from run release_1 unless the last
-column names another run; runs/release.rst has the records and the
-before-and-after table against signoff_pass.
+**Release 1.0, signed off: SIGNOFF PASS.** Run release_3, `make signoff`
+from a clean checkout of commit 7e5e011, built the final database; the
+sign-off command passed on it with `--record` and then with `--release`
+(every check, nothing open), and all seven of the project's own checks
+passed on it. Every figure below is from run release_3 unless the last
+column names another run; runs/release.rst has the record of the run and
+the before-and-after table against signoff_pass, the last sign-off before
+it (commit 977e937).
 
 | target | specification | measured | where from |
 |---|---|---|---|
-| clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | met: +25.5 ps at SS, +244.2 ps at TT, +321.2 ps at FF, routed and extracted | `signoff run` on release_1's final database |
-| hold | met at every corner, 8 ps uncertainty | **missed**: -6.9 ps at SS, -2.0 ps at TT, -0.37 ps at FF (three endpoints, both modes); +29.0 ps at SS and +25.0 ps at FF on the global routes of release_2 | as above; runs/release.rst |
-| clock-pin slew | at most 60 ps at TT | 33.5 ps, no pin over | as above |
-| port skew | at most 58.8 ps | 38.2 ps (shift), 32.2 ps (func) | as above |
-| slew | at most 320 ps, no pin within a tenth of it | met: worst 258.4 ps at SS (80.7%), 203.7 ps at TT, 210.0 ps at FF | as above |
+| clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | met: +32.0 ps at SS, +220.2 ps at TT, +298.0 ps at FF, routed and extracted | `signoff run` on release_3's final database |
+| hold | met at every corner, 8 ps uncertainty | met: +4.86 ps at SS, +7.64 ps at TT, +7.81 ps at FF, both modes | as above |
+| clock-pin slew | at most 60 ps at TT | 32.7 ps, no pin over | as above |
+| port skew | at most 58.8 ps | 33.3 ps (func), 38.5 ps (shift, limit 0.5 ns) | as above |
+| slew | at most 320 ps, no pin within a tenth of it | met: worst 247.9 ps at SS (77.5%), 208.2 ps at TT, 215.2 ps at FF | as above |
 | throughput | at most 1,075 cycles a pair | 1,030 | as above (bench) |
 | output latency | at most 14 cycles, the same for every row | 12 for all 384 rows of the workload and 96 of the late run | `make checks` (`scripts/latency.py` on RTL waveforms) |
-| idle power | at most 15% of sustained | 14.3% (2.538 of 17.735 mW) | `make checks` on release_1's netlist, TT, extracted, clocks propagated (runs/own_checks.rst) |
-| quarter-load power | at most 40% of sustained | 34.1% (6.046 mW) | as above |
-| total power | (figure) | 57.57 mW on the workload, 39.45 mW of it in the macros (their Liberty power and the stated 15.6 mW) | sign-off of release_1 |
+| idle power | at most 15% of sustained | 14.1% (2.540 of 17.991 mW) | `make checks` on release_3's netlist, TT, extracted, clocks propagated (runs/own_checks.rst) |
+| quarter-load power | at most 40% of sustained | 33.9% (6.103 mW) | as above |
+| total power | (figure) | 57.83 mW on the workload, 39.45 mW of it in the macros (their Liberty power and the stated 15.6 mW) | sign-off of release_3 |
 | static IR drop | at most 3% a rail | 1.01% on VDD, 1.15% on VSS | as above |
-| SLVT share | at most 25% of cells | 18.30% (13,860 of 75,753) | `make checks` (`scripts/slvt.tcl`) on release_1 |
-| cells | about 50,000 (ceiling 100,000) | 63,359 synthesized, 75,753 placed after the tree and repair | sign-off of release_1 |
-| outline | about 2:1 at 54%, die at most 29,500 um2 | 232.4 x 118.8 um core (1.96:1), die 29,147 um2, 60.9% utilization | as above |
+| SLVT share | at most 25% of cells | 16.98% (13,861 of 81,635) | `make checks` (`scripts/slvt.tcl`) on release_3 |
+| cells | about 50,000 (ceiling 100,000) | 63,359 synthesized, 81,635 placed after the tree and repair | sign-off of release_3 |
+| outline | about 2:1 at 54%, die at most 29,500 um2 | 232.4 x 118.8 um core (1.96:1), die 29,147 um2, 62.5% utilization | as above |
 | scan | full scan, eight chains, chain 7 on `pclk` | 8,867 scan flops, 7 chains of 1,258 to 1,259 on `clk`, 55 on `pclk`, stitched in 10.8 um columns; every chain shifts on the final netlist | `scripts/check_floorplan.tcl`, `make checks` (`scripts/scan_shift.sh`) |
-| `scan_en` | timed in the shift mode, 5 ns budget | setup +4,261 ps at SS, hold +137.6 ps at SS and +70.6 ps at FF, extracted | ECO report of release_1 (one corner a session) |
-| hand-off views | timing models agree with flat timing | 928 arcs at SS and at FF, within 0.49 ps; abstract pins on their planned edges | `make checks` (`scripts/view_check.tcl`) on release_1 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; slack (hold), crossings (reset synchronizers in the shift mode, listed since and passing on the same database) and record fail | sign-off of release_1 |
+| `scan_en` | timed in the shift mode, 5 ns budget | setup +4,262 ps at SS, hold +138.3 ps at SS and +71.9 ps at FF, extracted | ECO report of release_3 (one corner a session) |
+| hand-off views | timing models agree with flat timing | 928 arcs at SS and at FF, within 0.82 ps; abstract pins on their planned edges | `make checks` (`scripts/view_check.tcl`) on release_3 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`: 28 checks pass, record included; not applicable: lock (the run's checkout had no lock to compare; `--only lock` passes in the working checkout), frozen, antenna, rebuilt, levels, faults | sign-off of release_3 |
 
-The picture at the top is release_1's final GDS (`scripts/gds_picture.py`,
+The picture at the top is release_3's final GDS (`scripts/gds_picture.py`,
 as `make routed_picture` runs it): M2 dark blue, M3 vermilion, M4 green,
 M5 pink, M6 amber, M7 sky blue, the M8 and M9 supply straps outlined. The
 seven macros are the tall columns. The placement by unit, at commit 341f504,
@@ -76,27 +71,25 @@ reconciliation of the two power figures, which agree within 1.3% once the
 macros' own power is counted on both sides (runs/own_checks.rst). CI took
 622 s on this machine.
 
+Also closed: sign-off. Release 1.0 is run release_3 at commit 7e5e011,
+signed off with `--release`, with no open sign-off item (`signoff/pending` removed).
+
 Open:
-- Sign-off. Hold misses on release_1 by up to 6.9 ps at SS, on paths from
-  the plain registers' clock branch to registers behind a clock gate with a
-  long delay chain; the two branches moved apart by at least 23 ps between
-  the estimate and the extraction. The flow at d0d28d3 keeps 25 ps of hold
-  before routing, met on the global routes of release_2, whose detailed
-  routing was killed for memory (a stopped trial's router was still
-  running beside it). The next step is that rebuild, run alone, then
-  `signoff run --release --record` and release 1.0.
 - The wire estimate reads the clock tree's branches apart from the
   extraction (about 41 ps earlier at SS, and unequally by branch), and
   the timer's wire delay on extracted nets reads about 1.2 times the
   estimate's on the median net while the Elmore delays agree. Neither is
-  explained, and the 25 ps hold margin pays for both: 9,076 hold buffers
-  against 3,194 at 16 ps.
+  explained. The worst hold path, `u_sched/a_row[1]` to
+  `u_score/step_row[1]`, loses 24.1 ps from global route to extraction
+  (28.98 to 4.86 ps at SS), so the 25 ps margin held with under 1 ps to
+  spare against that loss, and it costs 9,076 hold buffers against 3,194
+  at 16 ps, about 5,900 cells.
 - Buffers put in by the ECO and routed again do not converge: the router
   takes every net again (1,428 markers after two passes on release_1's
   database, runs/release.rst), so the ECO swaps flavours only.
-- The idle power ratio is 14.3% against 15%, closer than before, because
-  the sustained power fell by 1.4 mW (to 17.735 mW) with the rebuild while
-  the idle power stayed near 2.5 mW.
+- The idle power ratio is 14.1% against 15%, closer than at signoff_pass
+  (13.5%), because the sustained power fell by about 1.2 mW (to 17.991 mW)
+  with the shorter scan links while the idle power stayed near 2.5 mW.
 - Mutants that survive the sign-off's mutant check: two NaN and mask terms in
   the softmax that no input makes visible at a port (the alpha operand's
   masked flag is never read, and a NaN score of an unmasked key already makes
@@ -109,10 +102,10 @@ Open:
   enable's mutant in all eleven runs and on the product enable's mutant in
   the ten that hold a step (all but idle), and passes with no mutant on.
 - The timing models give each output only its latest clock-to-output; the
-  earliest flat arrival is up to 34.0 ps lower at SS (doc/integration.rst).
-- The cell count is 51% over the plan's estimate of 50,000 on release_1, and
-  more with the larger hold margin; eight lanes would miss the throughput
-  goal, so 16 stay (runs/trial_netlist.rst).
+  earliest flat arrival is up to 34.5 ps lower at SS (doc/integration.rst).
+- The cell count is 63% over the plan's estimate of 50,000 on release_3
+  (81,635, of them 9,076 hold buffers); eight lanes would miss the
+  throughput goal, so 16 stay (runs/trial_netlist.rst).
 
 ## Building
 
@@ -146,5 +139,5 @@ KLayout and Python 3 (standard library only).
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/`, `Makefile` | synthesis settings and the Tcl stages from floorplan to GDS |
 | `scripts/` | floorplan check, power, latency, SLVT, scan shift, four-state, view and clock checks; wire calibration; sign-off tables |
-| `signoff/` | sign-off configuration, locked limits, and the open items in `signoff/pending` |
+| `signoff/` | sign-off configuration and locked limits; open sign-off items would stand in `signoff/pending`, which release 1.0 does not have |
 | `runs/` | table of runs and a record of each run that decided something |
