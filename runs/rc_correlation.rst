@@ -243,12 +243,75 @@ and 19.0 ps extracted, and the worst extracted endpoint
 (``u_pv/lane_terms[324]``) lost 11.6 ps, inside route_3's 20 ps.
 
 
+Clock branches on release_3
+---------------------------
+
+On release_3 the worst hold path, ``u_sched/a_row[1]`` to
+``u_score/step_row[1]``, has 28.98 ps at SS on the global routes and 4.86 ps
+extracted. It was timed stage by stage in two sessions with both corners
+loaded: the route stage's database with the calibrated estimate of the
+global routes, and the final database with the SS extraction. Of the
+24.12 ps lost:
+
+============================================== =========
+part                                           change
+============================================== =========
+launch clock, port to ``u_sched/a_row[1]``     -66.49 ps
+capture clock, port to ``u_score/step_row[1]`` -51.32 ps
+launch clock earlier than capture by           15.17 ps
+data path, clock pin to D                      -4.59 ps
+reconvergence credit smaller by                3.80 ps
+hold time larger by                            0.56 ps
+============================================== =========
+
+Both clocks share the port and four BUFx12 stages of the trunk. From there
+the launch clock passes four more BUFx12 stages (the plain registers'
+branch buffer and its tree), a BUFx8 leaf and a BUFx12 delay stage, and the
+capture clock the descriptor gate's chain of eight BUFx2 and BUFx4 delay
+stages, the gate and two BUFx12. Extracted, the port's driver reads
+15.8 ps faster, the root 11.5 ps and each other trunk stage 1.8 to 7.1 ps;
+the delay stages read within 1.4 ps of the estimate, but for the first
+(3.0 ps, whose input slew falls with the trunk net before it). After the
+shared part the launch clock gains 29.2 ps and the capture clock 10.2 ps.
+The trunk nets' load is what differs:
+
+============================== =========== ========== ===========
+net (driver)                   rule        estimate   extracted
+============================== =========== ========== ===========
+``clk`` (port)                 CTS_NDR_0   12.31 fF   7.51 fF
+``clknet_0_clk``               CTS_NDR_0   14.14 fF   10.50 fF
+``clknet_1_0_0_clk``           CTS_NDR_0   10.69 fF   7.39 fF
+``clk_plain``                  CTS_NDR_1   11.40 fF   7.00 fF
+``clknet_0_clk_plain``         CTS_NDR_1   16.85 fF   11.30 fF
+``clknet_2_1_0_clk``           default     10.97 fF   10.49 fF
+``clknet_4_4_0_clk``           default     21.34 fF   16.73 fF
+``clknet_1_0_0_clk_plain``     default     10.40 fF   8.56 fF
+``clknet_3_0_0_clk_plain``     default     20.44 fF   18.49 fF
+``clkdelay_net7949`` (leaf)    default     1.10 fF    0.86 fF
+============================== =========== ========== ===========
+
+The capacitances (pins included) are the timer's, SS. The estimate reads the
+trunk's load 5 to 64% high. The five nets with the tree's non-default rule
+(double spacing) read 35 to 64% high, the others 5 to 28%. The per-layer
+capacitance of ``flow/wire_rc.tcl`` was fitted on signal nets at their
+default spacing, and the global-route estimate applies it to clock nets as
+well. So the estimate overstates the delay of every stage that drives a long
+clock wire, most where the wire carries the rule, and understates it nowhere
+on this path. A branch with many trunk stages (the plain registers) then
+arrives earlier when extracted than a branch whose delay sits in short
+delay-chain stages (the clock gates' delay chains). That is the
+branch-dependent part of the 41 ps clock offset described above, and it is
+what the 25 ps hold margin pays for. Not done: a separate capacitance for
+clock nets, or for nets with the rule, fitted on extracted clock wires,
+which would let the hold margin shrink; it needs a new route stage to judge.
+
 What was not done
 -----------------
 
 The placement estimate (``set_wire_rc -signal``) still takes the platform's
 single value. The fit and the margins rest on one routed database, with
 route_2's as the only cross-check, and on the SS corner for slew and
-capacitance. The clock-latency offset between estimate and extraction and
-the timer's shortfall on extracted wire delay are measured but not
-explained.
+capacitance. The clock-latency offset between estimate and extraction is
+traced to the clock nets' capacitance on release_3 (above), but the
+estimate was not changed for it. The timer's shortfall on extracted wire
+delay is measured but not explained.

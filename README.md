@@ -76,14 +76,20 @@ signed off with `--release`, with no open sign-off item (`signoff/pending` remov
 
 Open:
 - The wire estimate reads the clock tree's branches apart from the
-  extraction (about 41 ps earlier at SS, and unequally by branch), and
-  the timer's wire delay on extracted nets reads about 1.2 times the
-  estimate's on the median net while the Elmore delays agree. Neither is
-  explained. The worst hold path, `u_sched/a_row[1]` to
-  `u_score/step_row[1]`, loses 24.1 ps from global route to extraction
-  (28.98 to 4.86 ps at SS), so the 25 ps margin held with under 1 ps to
-  spare against that loss, and it costs 9,076 hold buffers against 3,194
-  at 16 ps, about 5,900 cells.
+  extraction (about 41 ps earlier at SS, and unequally by branch). Traced
+  on release_3 (runs/rc_correlation.rst, Clock branches on release_3): the
+  per-layer capacitance, fitted on signal nets, reads the clock trunk's
+  nets 5 to 64% high, most on the nets with the tree's double-spacing
+  rule, so branches with many trunk stages arrive earlier when extracted
+  than branches whose delay sits in delay chains. The worst hold path,
+  `u_sched/a_row[1]` to `u_score/step_row[1]`, loses 24.1 ps from global
+  route to extraction (28.98 to 4.86 ps at SS), 15.2 ps of it in that
+  clock offset, so the 25 ps margin held with under 1 ps to spare against
+  that loss, and it costs 9,076 hold buffers against 3,194 at 16 ps. A
+  capacitance of its own for clock nets is not done; it needs a new route
+  stage to judge. The timer's wire delay on extracted nets also reads about
+  1.2 times the estimate's on the median net while the Elmore delays agree,
+  which is not explained.
 - Buffers put in by the ECO and routed again do not converge: the router
   takes every net again (1,428 markers after two passes on release_1's
   database, runs/release.rst), so the ECO swaps flavours only.
