@@ -69,10 +69,12 @@ the timing models, the abstract and the clock insertion; the project's own
 checks, each seen to fail on a bad input (runs/own_checks.rst); the
 reconciliation of the two power figures, which agree within 1.3% once the
 macros' own power is counted on both sides (runs/own_checks.rst). CI took
-622 s on this machine.
+599 s on this machine (a clean clone of the release commit, empty HOME).
 
-Also closed: sign-off. Release 1.0 is run release_3 at commit 7e5e011,
-signed off with `--release`, with no open sign-off item (`signoff/pending` removed).
+Also closed: sign-off. Release 1.0 is the final database of run release_3,
+built from commit 7e5e011 and signed off with `--release` with no open
+sign-off item (`signoff/pending` removed in 61ee409); its records landed in
+commit 36262b8, tagged `release-1.0`.
 
 Open:
 - The wire estimate reads the clock tree's branches apart from the
