@@ -12,7 +12,8 @@ route: $(BUILD)/routed.odb
 eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
-views: $(VIEWS)/blaj_bsa.lef $(VIEWS)/blaj_bsa_ss.lib $(VIEWS)/blaj_bsa_ff.lib
+views: $(VIEWS)/blaj_bsa.lef $(VIEWS)/blaj_bsa_ss.lib $(VIEWS)/blaj_bsa_ss_min.lib \
+	$(VIEWS)/blaj_bsa_ff.lib $(VIEWS)/blaj_bsa_ff_min.lib
 
 # clock trees, with setup and hold repair at both corners
 $(BUILD)/.cts.stamp: $(BUILD)/placed.odb FORCE
@@ -60,5 +61,8 @@ $(VIEWS)/blaj_bsa.lef $(VIEWS)/blaj_bsa.gds $(VIEWS)/blaj_bsa.v $(VIEWS)/blaj_bs
 $(VIEWS)/blaj_bsa_ss.spef $(VIEWS)/blaj_bsa_tt.spef $(VIEWS)/blaj_bsa_ff.spef &: $(BUILD)/.views.stamp
 	$(call run_stage,views_lef,$(call VIEW_SESSION,lef))
 
-$(VIEWS)/blaj_bsa_%.lib: $(BUILD)/.views.stamp
-	$(call run_stage,views_$*,$(call VIEW_SESSION,$*))
+$(VIEWS)/blaj_bsa_ss.lib $(VIEWS)/blaj_bsa_ss_min.lib &: $(BUILD)/.views.stamp
+	$(call run_stage,views_ss,$(call VIEW_SESSION,ss))
+
+$(VIEWS)/blaj_bsa_ff.lib $(VIEWS)/blaj_bsa_ff_min.lib &: $(BUILD)/.views.stamp
+	$(call run_stage,views_ff,$(call VIEW_SESSION,ff))

@@ -14,6 +14,8 @@ VIEWS ?= build/views
 LEF ?= $(VIEWS)/blaj_bsa.lef
 LIBERTY_ss ?= $(VIEWS)/blaj_bsa_ss.lib
 LIBERTY_ff ?= $(VIEWS)/blaj_bsa_ff.lib
+LIBERTY_MIN_ss ?= $(VIEWS)/blaj_bsa_ss_min.lib
+LIBERTY_MIN_ff ?= $(VIEWS)/blaj_bsa_ff_min.lib
 VIEW_PARTS ?= lef ss ff
 CLOCK_CORNERS ?= ss ff
 CHECK_JOBS ?= 4
@@ -115,14 +117,14 @@ xcheck:
 	scripts/xcheck.sh $(CHECKS) $(SIM_MODELS)
 
 # Hand-off views against the final database: the abstract's pins, and each
-# timing model against flat timing at its corner
+# corner's latest and earliest timing models against flat timing
 view_check:
 	@rm -f $(CHECKS)/view_check*.txt
 	@mkdir -p $(CHECKS)
 	@$(if $(filter lef,$(VIEW_PARTS)),$(OPENROAD_ENV) VIEW=lef CHECKS=$(CHECKS) ODB=$(ODB) LEF=$(LEF) \
 	  openroad -no_init -threads 1 -exit scripts/view_check.tcl > $(CHECKS)/view_check_lef.log 2>&1;) \
 	$(foreach corner,$(filter-out lef,$(VIEW_PARTS)),$(OPENROAD_ENV) VIEW=$(corner) CHECKS=$(CHECKS) ODB=$(ODB) \
-	  SPEF=$(SPEF_$(corner)) LIBERTY=$(LIBERTY_$(corner)) \
+	  SPEF=$(SPEF_$(corner)) LIBERTY=$(LIBERTY_$(corner)) LIBERTY_MIN=$(LIBERTY_MIN_$(corner)) \
 	  openroad -no_init -threads $(CHECK_JOBS) -exit scripts/view_check.tcl > $(CHECKS)/view_check_$(corner).log 2>&1;) true
 	@$(call join_parts,view_check,$(VIEW_PARTS))
 

@@ -320,11 +320,12 @@ EOF
     '^FAIL view_check: lef: [0-9]+ faults, s_axis_tdata\[17\] on the east edge, planned west'
 }
 
-# slow timing model, the setup arc of one west stream input 50 ps late
+# slow timing model, the setup table of one west stream input 50 ps late
 view_check_liberty() {
   local work=$negative/view_check_liberty start
   mkdir -p "$work"
-  need $final_odb "$views/blaj_bsa_ss.lib" > "$work/prepare.log" || { cannot_run view_check "$(cat "$work/prepare.log")"; return; }
+  need $final_odb "$views/blaj_bsa_ss.lib" "$views/blaj_bsa_ss_min.lib" > "$work/prepare.log" \
+    || { cannot_run view_check "$(cat "$work/prepare.log")"; return; }
   $python - "$views/blaj_bsa_ss.lib" "$work/arc_late.lib" <<'EOF' > "$work/prepare.log" 2>&1 \
     || { cannot_run view_check "see $work/prepare.log"; return; }
 import re
@@ -335,16 +336,32 @@ while "timing_type : setup_rising;" not in lines[index]:
     index += 1
 while "values(" not in lines[index]:
     index += 1
-found = re.match(r'(\s+values\(")(\S+)("\);)', lines[index])
-lines[index] = f"{found.group(1)}{float(found.group(2)) + 50.0:.5f}{found.group(3)}"
+found = re.match(r'(\s+values\(")([^"]+)("\);)', lines[index])
+late = ", ".join(f"{float(value) + 50.0:.5f}" for value in found.group(2).split(","))
+lines[index] = f"{found.group(1)}{late}{found.group(3)}"
 open(sys.argv[2], "w", encoding="ascii").write("\n".join(lines))
 EOF
 
   start=$(date +%s)
   timeout "$limit" make --no-print-directory -f scripts/checks.mk view_check CHECKS="$work" VIEW_PARTS=ss \
-    ODB=$final_odb LIBERTY_ss="$work/arc_late.lib" > "$work/run.log" 2>&1
+    ODB=$final_odb LIBERTY_ss="$work/arc_late.lib" LIBERTY_MIN_ss="$views/blaj_bsa_ss_min.lib" > "$work/run.log" 2>&1
   judge view_check $(( $(date +%s) - start )) "$(cat "$work/view_check.txt" 2>/dev/null)" \
-    '^FAIL view_check: ss: 1 arcs apart, setup s_axis_tdata\[5\] rise against clk: model -?[0-9.]+, flat'
+    '^FAIL view_check: ss: 4 arcs apart, latest setup s_axis_tdata\[5\] rise against clk at 10: model -?[0-9.]+, flat'
+}
+
+# earliest timing model that carries the latest clock-to-output, as the
+# models before release 1.0.1 did
+view_check_earliest() {
+  local work=$negative/view_check_earliest start
+  mkdir -p "$work"
+  need $final_odb "$views/blaj_bsa_ss.lib" > "$work/prepare.log" || { cannot_run view_check "$(cat "$work/prepare.log")"; return; }
+  sed 's/^library (blaj_bsa_ss) {$/library (blaj_bsa_ss_min) {/' "$views/blaj_bsa_ss.lib" > "$work/latest_only.lib"
+
+  start=$(date +%s)
+  timeout "$limit" make --no-print-directory -f scripts/checks.mk view_check CHECKS="$work" VIEW_PARTS=ss \
+    ODB=$final_odb LIBERTY_ss="$views/blaj_bsa_ss.lib" LIBERTY_MIN_ss="$work/latest_only.lib" > "$work/run.log" 2>&1
+  judge view_check $(( $(date +%s) - start )) "$(cat "$work/view_check.txt" 2>/dev/null)" \
+    '^FAIL view_check: ss: [0-9]+ arcs apart, earliest output .* against clk at 4: model [0-9.]+, flat'
 }
 
 # clock insertion, the slow corner's parasitics missing
@@ -363,7 +380,7 @@ clock_insertion() {
 
 # every case, or those named on the command line
 for case in ${*:-check_numbers gen_cases check_floorplan slvt xcheck scan_shift latency power \
-  view_check_lef view_check_liberty clock_insertion}; do
+  view_check_lef view_check_liberty view_check_earliest clock_insertion}; do
   if declare -F "$case" > /dev/null; then
     $case
   else

@@ -182,70 +182,120 @@ if {$view eq "lef"} {
   verdict "PASS view_check lef: $figures"
 }
 
-# Timing model against flat timing at one corner
+# Timing models against flat timing at one corner: the latest model
+# (LIBERTY, for the top's setup analysis) and the earliest (LIBERTY_MIN, for
+# its hold analysis)
 source [file join $root_dir flow libraries.tcl]
-set liberty $::env(LIBERTY)
 set spef $::env(SPEF)
-set lines [split [read_text $liberty] \n]
 if {![file exists $spef]} {
   verdict "FAIL view_check $view: $spef not found"
 }
 
-# Arcs of the model: {port clock_port type} -> {rise value fall value}, with
-# the clock-to-output tables kept for the load
-set arcs [dict create]
-set tables [dict create]
-set pin_capacitance [dict create]
-set library ""
-set port ""
-set table ""
-set other_types {}
-foreach line $lines {
-  if {[regexp {^library \((\S+)\)} $line -> library]} {
-  } elseif {[regexp {^\s+bus\(} $line]} {
-    set port ""
-  } elseif {[regexp {^\s+pin\("?([^")]+)"?\)} $line -> port]} {
-    set clock_port ""
-    set type ""
-  } elseif {$port ne "" && [regexp {^\s+capacitance : (\S+);} $line -> capacitance]} {
-    dict set pin_capacitance $port $capacitance
-  } elseif {[regexp {^\s+related_pin : "?([^";]+)"?;} $line -> clock_port]} {
-  } elseif {[regexp {^\s+timing_type : (\S+);} $line -> type]} {
-    if {$type ni {setup_rising hold_rising rising_edge min_clock_tree_path max_clock_tree_path}} {
-      lappend other_types "$type on $port"
-    }
-  } elseif {[regexp {^\s+(rise|fall)_constraint\(scalar\)} $line -> edge]} {
-    set table constraint
-  } elseif {[regexp {^\s+cell_(rise|fall)\(} $line -> edge]} {
-    set table delay
-  } elseif {[regexp {^\s+(rise|fall)_transition\(} $line]} {
-    set table ""
-  } elseif {[regexp {^\s+index_1\("([^"]+)"\)} $line -> index]} {
-    set loads [lmap value [split $index ,] {string trim $value}]
-  } elseif {[regexp {^\s+values\("([^"]+)"\)} $line -> values]} {
-    set values [lmap value [split $values ,] {string trim $value}]
-    if {$table eq "constraint" && $type in {setup_rising hold_rising}} {
-      dict set arcs [list $port $clock_port [lindex [split $type _] 0]] $edge [lindex $values 0]
-    } elseif {$table eq "delay" && $type eq "rising_edge"} {
-      dict set tables [list $port $clock_port output] $edge [list $loads $values]
+# A model's arcs: {port clock_port type} -> edge -> {index values}, an empty
+# index for a scalar. Checks are tables of the input's transition, clock-to-
+# output tables of the port net's capacitance.
+proc read_model {liberty library_name} {
+  set lines [split [read_text $liberty] \n]
+  set arcs [dict create]
+  set pin_capacitance [dict create]
+  set templates [dict create]
+  set library ""
+  set port ""
+  set table ""
+  set template ""
+  set other_types {}
+  foreach line $lines {
+    if {[regexp {^library \((\S+)\)} $line -> library]} {
+    } elseif {[regexp {^\s+lu_table_template\((\S+)\)} $line -> template]} {
+      set port ""
+    } elseif {$template ne "" && [regexp {^\s+variable_1 : (\S+);} $line -> variable]} {
+      dict set templates $template variable $variable
+    } elseif {$template ne "" && [regexp {^\s+index_1\("([^"]+)"\)} $line -> index]} {
+      dict set templates $template index [lmap value [split $index ,] {string trim $value}]
+      set template ""
+    } elseif {[regexp {^\s+bus\(} $line]} {
+      set port ""
+    } elseif {[regexp {^\s+pin\("?([^")]+)"?\)} $line -> port]} {
+      set clock_port ""
+      set type ""
+    } elseif {$port ne "" && [regexp {^\s+capacitance : (\S+);} $line -> capacitance]} {
+      dict set pin_capacitance $port $capacitance
+    } elseif {[regexp {^\s+related_pin : "?([^";]+)"?;} $line -> clock_port]} {
+    } elseif {[regexp {^\s+timing_type : (\S+);} $line -> type]} {
+      if {$type ni {setup_rising hold_rising rising_edge min_clock_tree_path max_clock_tree_path}} {
+        lappend other_types "$type on $port"
+      }
+    } elseif {[regexp {^\s+(rise|fall)_constraint\((\S+)\)} $line -> edge used]} {
+      set table constraint
+      set index {}
+      if {$used ne "scalar"} {
+        if {![dict exists $templates $used index] || [dict get $templates $used variable] ne "constrained_pin_transition"} {
+          verdict "FAIL view_check $::view: [file tail $liberty] checks $port by template $used, no table of the input's transition"
+        }
+        set index [dict get $templates $used index]
+      }
+    } elseif {[regexp {^\s+cell_(rise|fall)\(} $line -> edge]} {
+      set table delay
+      set index {}
+    } elseif {[regexp {^\s+(rise|fall)_transition\(} $line]} {
+      set table ""
+    } elseif {$table eq "delay" && [regexp {^\s+index_1\("([^"]+)"\)} $line -> loads]} {
+      set index [lmap value [split $loads ,] {string trim $value}]
+    } elseif {$table ne "" && [regexp {^\s+values\("([^"]+)"\)} $line -> values]} {
+      set values [lmap value [split $values ,] {string trim $value}]
+      if {[llength $values] != max(1, [llength $index])} {
+        verdict "FAIL view_check $::view: [file tail $liberty] $port has [llength $values] values for [llength $index] index points"
+      }
+      if {$table eq "constraint" && $type in {setup_rising hold_rising}} {
+        dict set arcs [list $port $clock_port [lindex [split $type _] 0]] $edge [list $index $values]
+      } elseif {$table eq "delay" && $type eq "rising_edge"} {
+        dict set arcs [list $port $clock_port output] $edge [list $index $values]
+      }
+      set table ""
     }
   }
+  set kinds [lsort -unique [lmap key [dict keys $arcs] {lindex $key 2}]]
+  if {$library ne $library_name || $kinds ne {hold output setup}} {
+    verdict "FAIL view_check $::view: [file tail $liberty] is no timing model $library_name with setup, hold and clock-to-output arcs"
+  }
+  if {[llength $other_types]} {
+    verdict "FAIL view_check $::view: arcs of a kind that this check does not compare, [join [lrange $other_types 0 2] {, }]"
+  }
+  return [list $arcs $pin_capacitance]
 }
-if {$library ne "blaj_bsa_$view" || [dict size $arcs] == 0 || [dict size $tables] == 0} {
-  verdict "FAIL view_check $view: $liberty is no timing model blaj_bsa_$view with input and output arcs"
+
+# A table read as the timer reads it: linear between index points, and
+# beyond the ends along the outer segment
+proc table_value {table x} {
+  lassign $table index values
+  if {[llength $index] == 0} {
+    return [lindex $values 0]
+  }
+  set i 0
+  while {$i < [llength $index] - 2 && $x > [lindex $index $i+1]} {
+    incr i
+  }
+  lassign [lrange $index $i $i+1] x0 x1
+  lassign [lrange $values $i $i+1] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
 }
-if {[llength $other_types]} {
-  verdict "FAIL view_check $view: arcs of a kind that this check does not compare, [join [lrange $other_types 0 2] {, }]"
+
+set liberty $::env(LIBERTY)
+set liberty_min $::env(LIBERTY_MIN)
+lassign [read_model $liberty blaj_bsa_$view] latest_arcs pin_capacitance
+lassign [read_model $liberty_min blaj_bsa_${view}_min] earliest_arcs pin_capacitance_min
+if {$pin_capacitance ne $pin_capacitance_min} {
+  verdict "FAIL view_check $view: the pin capacitances of [file tail $liberty] and [file tail $liberty_min] differ"
 }
 
 read_timing_views [string toupper $view]
 read_db $odb
 read_spef $spef
 
-# The flat timing is set up as the model was written: clocks and case
-# analysis of the functional constraints, sharp edges at every input pin (the
-# top adds its own driver), no derate, uncertainty or exception. Outputs drive
-# the specification's load.
+# The flat timing is set up as the models were written: clocks and case
+# analysis of the functional constraints, no derate, uncertainty or
+# exception. Inputs switch at the transitions compared below (the top adds its
+# own driver); outputs drive the specification's load.
 set wanted {create_clock set_case_analysis}
 set load ""
 foreach line [split [read_text [file join $root_dir constraints func.sdc]] \n] {
@@ -258,6 +308,7 @@ if {$load eq ""} {
   verdict "FAIL view_check $view: no set_load on all outputs in constraints/func.sdc"
 }
 set_propagated_clock [all_clocks]
+suppress_message STA 1010
 
 # The resets are asynchronous and bounded only by set_max_delay to their
 # synchronizers, which the model cannot express. The top gives them no delay.
@@ -279,22 +330,6 @@ foreach port [get_ports *] {
 }
 set_load $load [get_ports $outputs]
 
-# Model as the top times it: a scalar check, and a clock-to-output table
-# read at the load plus the pin's own capacitance, interpolated linearly
-dict for {key edges} $tables {
-  set total [expr {$load + [dict get $pin_capacitance [lindex $key 0]]}]
-  dict for {edge table} $edges {
-    lassign $table loads values
-    set index 0
-    while {$index < [llength $loads] - 2 && $total > [lindex $loads $index+1]} {
-      incr index
-    }
-    lassign [lrange $loads $index $index+1] x0 x1
-    lassign [lrange $values $index $index+1] y0 y1
-    dict set arcs $key $edge [expr {$y0 + ($y1 - $y0) * ($total - $x0) / ($x1 - $x0)}]
-  }
-}
-
 proc flat_arc {arguments kind} {
   set ends [find_timing_paths {*}$arguments -sort_by_slack -group_path_count 1]
   if {[llength $ends] == 0} {
@@ -312,89 +347,112 @@ proc flat_arc {arguments kind} {
 }
 
 # Flat arcs of every port against every clock: setup and hold from an input
-# at 0, clock-to-output as the latest arrival. Each clock's delays replace the
-# last's, since unset_output_delay crashes.
+# at 0, at each compared input transition (one on an index point, the others
+# between points or at the end of the index), and clock-to-output as the
+# latest and the earliest arrival. Each clock's delays replace the last's,
+# since unset_output_delay crashes. Rows: {port clock_port kind transition
+# model} -> edge -> flat value, where model is latest or earliest.
+set transitions {10 30 120 250}
 set flat [dict create]
-set earliest [dict create]
 foreach {clock_port clock} $clock_ports {
   set_input_delay 0 -clock $clock [get_ports $inputs]
   set_output_delay 0 -clock $clock [get_ports $outputs]
-  foreach name $inputs {
-    foreach kind {setup hold} side {max min} {
-      foreach edge {rise fall} {
-        set value [flat_arc [list -${edge}_from [get_ports $name] -to [get_clocks $clock] -path_delay $side] $kind]
-        if {$value ne ""} {
-          dict set flat [list $name $clock_port $kind] $edge $value
+  foreach transition $transitions {
+    set_input_transition $transition [get_ports $inputs]
+    foreach name $inputs {
+      foreach kind {setup hold} side {max min} {
+        foreach edge {rise fall} {
+          set value [flat_arc [list -${edge}_from [get_ports $name] -to [get_clocks $clock] -path_delay $side] $kind]
+          if {$value ne ""} {
+            foreach model {latest earliest} {
+              dict set flat [list $name $clock_port $kind $transition $model] $edge $value
+            }
+          }
         }
       }
     }
   }
   foreach name $outputs {
     foreach edge {rise fall} {
-      set value [flat_arc [list -from [get_clocks $clock] -${edge}_to [get_ports $name] -path_delay max] output]
-      if {$value ne ""} {
-        dict set flat [list $name $clock_port output] $edge $value
-      }
-      set value [flat_arc [list -from [get_clocks $clock] -${edge}_to [get_ports $name] -path_delay min] output]
-      if {$value ne ""} {
-        dict set earliest [list $name $clock_port output] $edge $value
+      foreach model {latest earliest} side {max min} {
+        set value [flat_arc [list -from [get_clocks $clock] -${edge}_to [get_ports $name] -path_delay $side] output]
+        if {$value ne ""} {
+          dict set flat [list $name $clock_port output $load $model] $edge $value
+        }
       }
     }
   }
 }
 
-# Tolerance: 1 ps on a check, since both sides time the same paths from the
-# same edges, and 2 ps on a clock-to-output, whose table the timer reads by
-# linear interpolation between load points and which lumps the port net's
-# wire at its driver.
-set tolerance {setup 1.0 hold 1.0 output 2.0}
+# Tolerance: 1 ps on a check at an index point and 2 ps between points, which
+# the timer reads by linear interpolation, and 2 ps on a clock-to-output,
+# whose table the timer reads so too and which lumps the port net's wire at
+# its driver.
+set tolerance {setup 2.0 hold 2.0 output 2.0}
 set handle [open $report w]
-puts $handle [format "%-24s %-9s %-6s %-4s %9s %9s %10s" port clock arc edge model flat difference]
-set compared 0
-set worst [dict create setup 0.0 hold 0.0 output 0.0]
-set faults {}
-foreach key [lsort -unique [concat [dict keys $arcs] [dict keys $flat]]] {
-  lassign $key port clock_port kind
-  if {$port in $asynchronous_inputs} {
-    continue
+puts $handle [format "%-24s %-9s %-6s %-8s %5s %-4s %9s %9s %10s" port clock arc model at edge model flat difference]
+set compared [dict create latest 0 earliest 0]
+set worst [dict create]
+foreach model {latest earliest} {
+  foreach kind {setup hold output} {
+    dict set worst $model $kind 0.0
   }
-  foreach edge {rise fall} {
-    set model [expr {[dict exists $arcs $key $edge] ? [dict get $arcs $key $edge] : ""}]
-    set reference [expr {[dict exists $flat $key $edge] ? [dict get $flat $key $edge] : ""}]
-    if {$model eq "" || $reference eq ""} {
-      lappend faults "$kind $port $edge against $clock_port [expr {$model eq {} ? {missing in the model} : {not in the flat timing}}]"
+}
+set faults {}
+
+# Every arc of each model has its flat counterpart, and every flat arc its
+# model arc
+foreach model {latest earliest} {
+  set arcs [set ${model}_arcs]
+  foreach key [dict keys $arcs] {
+    lassign $key port clock_port kind
+    if {$port in $asynchronous_inputs} {
       continue
     }
-    set difference [expr {$model - $reference}]
-    puts $handle [format "%-24s %-9s %-6s %-4s %9.2f %9.2f %10.2f" $port $clock_port $kind $edge $model $reference $difference]
-    incr compared
-    if {abs($difference) > abs([dict get $worst $kind])} {
-      dict set worst $kind $difference
+    foreach edge {rise fall} {
+      set at [expr {$kind eq "output" ? [list $load] : $transitions}]
+      foreach point $at {
+        if {![dict exists $flat [list $port $clock_port $kind $point $model] $edge]} {
+          lappend faults "$model $kind $port $edge against $clock_port not in the flat timing"
+        }
+      }
     }
-    if {abs($difference) > [dict get $tolerance $kind]} {
-      lappend faults [format "%s %s %s against %s: model %.1f, flat %.1f ps" $kind $port $edge $clock_port $model $reference]
+  }
+}
+dict for {row edges} $flat {
+  lassign $row port clock_port kind point model
+  set arcs [set ${model}_arcs]
+  dict for {edge reference} $edges {
+    if {![dict exists $arcs [list $port $clock_port $kind] $edge]} {
+      lappend faults "$model $kind $port $edge against $clock_port missing in the model"
+      continue
+    }
+    set table [dict get $arcs [list $port $clock_port $kind] $edge]
+    if {$kind eq "output"} {
+      set value [table_value $table [expr {$point + [dict get $pin_capacitance $port]}]]
+      set allowed [dict get $tolerance output]
+    } else {
+      set value [table_value $table $point]
+      set allowed [expr {$point in [lindex $table 0] ? 1.0 : [dict get $tolerance $kind]}]
+    }
+    set difference [expr {$value - $reference}]
+    puts $handle [format "%-24s %-9s %-6s %-8s %5s %-4s %9.2f %9.2f %10.2f" $port $clock_port $kind $model $point $edge $value $reference $difference]
+    dict incr compared $model
+    if {abs($difference) > abs([dict get $worst $model $kind])} {
+      dict set worst $model $kind $difference
+    }
+    if {abs($difference) > $allowed} {
+      lappend faults [format "%s %s %s %s against %s at %s: model %.1f, flat %.1f ps" $model $kind $port $edge $clock_port $point $value $reference]
     }
   }
 }
 close $handle
 
-# The model has one clock-to-output, the latest, so a hold check at the
-# receiver sees no earlier one. How much earlier the flat timing can be:
-set early_gap 0.0
-set early_port ""
-dict for {key edges} $earliest {
-  dict for {edge value} $edges {
-    if {[dict exists $arcs $key $edge] && [dict get $arcs $key $edge] - $value > $early_gap} {
-      set early_gap [expr {[dict get $arcs $key $edge] - $value}]
-      set early_port [lindex $key 0]
-    }
-  }
-}
-
-set figures [format "%d arcs, largest difference setup %.2f, hold %.2f, clock-to-output %.2f ps (tolerance %.0f, %.0f and %.0f ps); earliest clock-to-output up to %.1f ps below the model's (%s), not judged; %s, %s, %s" \
-  $compared {*}[lmap kind {setup hold output} {expr {abs([dict get $worst $kind])}}] {*}[dict values $tolerance] \
-  $early_gap $early_port [file tail $liberty] [file tail $odb] [file tail $spef]]
-if {$compared == 0} {
+set figures [format "%d latest and %d earliest arcs at input transitions of %s ps; largest difference latest setup %.2f, hold %.2f, clock-to-output %.2f ps, earliest setup %.2f, hold %.2f, clock-to-output %.2f ps (tolerance 1 ps on an index point, else %.0f, %.0f and %.0f ps); %s, %s, %s, %s" \
+  [dict get $compared latest] [dict get $compared earliest] [join $transitions {, }] \
+  {*}[concat {*}[lmap model {latest earliest} {lmap kind {setup hold output} {expr {abs([dict get $worst $model $kind])}}}]] \
+  {*}[dict values $tolerance] [file tail $liberty] [file tail $liberty_min] [file tail $odb] [file tail $spef]]
+if {[dict get $compared latest] == 0 || [dict get $compared earliest] == 0} {
   verdict "FAIL view_check $view: no arc compared; $figures"
 }
 if {[llength $faults]} {
