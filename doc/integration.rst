@@ -7,15 +7,15 @@ block, and its north edge the APB bus. Port and register behaviour is
 specified in *Blaj-BSA interface*, and these notes cover what the chip team
 needs to place, connect, time and power the block.
 
-Figures below come from run release_3, the final database that
-``make signoff`` built from a clean checkout of commit 7e5e011 (release
-1.0), and from the views that it wrote from that database. Sign-off figures
-are from the sign-off command's runs on release_3, which gave SIGNOFF PASS,
-recorded in *Closure and release run*, section Third rebuild. The power,
-latency and scan figures are from ``make checks`` on the same database
-(recorded in *Own checks on bad inputs*, section Release run results), and
-the view and clock figures from the checks ``view_check`` and
-``clock_insertion`` of that ``make checks``.
+Figures below come from run release_4, the final database that
+``make signoff`` built from a clean checkout of commit 32a3346 (release
+1.0.1), and from the views that it wrote from that database. Its layout is
+release 1.0's (run release_3): every figure of the two runs is the same.
+Sign-off figures are from the sign-off command's runs on release_4, which
+gave SIGNOFF PASS, recorded in *Closure and release run*, section Release
+1.0.1. The power, latency and scan figures are from ``make checks`` on the
+same database, and the view and clock figures from the checks
+``view_check`` and ``clock_insertion`` of that ``make checks``.
 
 Placement in the tile
 ---------------------
@@ -71,9 +71,11 @@ file                                 what it is for
 ``blaj_bsa.lef``                     abstract for placement and routing: pins on their
                                      edges and layers, ``VDD`` and ``VSS`` on M8 and
                                      M9, obstructions
-``blaj_bsa_ss.lib``,                 timing models of the functional mode at SS (setup)
-``blaj_bsa_ff.lib``                  and FF (hold), each written in a session of its
-                                     own
+``blaj_bsa_ss.lib``,                 timing models of the functional mode with the latest
+``blaj_bsa_ff.lib``                  clock-to-output, for the top's setup analysis
+                                     (``read_liberty -max``)
+``blaj_bsa_ss_min.lib``,             the same models with the earliest clock-to-output,
+``blaj_bsa_ff_min.lib``              for the top's hold analysis (``read_liberty -min``)
 ``blaj_bsa.v``                       final netlist, for flat timing, gate-level
                                      simulation and the tile's LVS
 ``blaj_bsa_ss.spef``,                parasitics of the final layout, for flat timing.
@@ -95,65 +97,97 @@ M9 come out of the abstract writer complete and need no change.
 Timing models
 ~~~~~~~~~~~~~
 
-Each model is written by ``write_timing_model`` from the final database and
-its own corner's parasitics, with the functional constraints less their port
-drivers and loads. The arcs have these conventions, which the top's timing
-must follow:
+Each corner has two models of the one cell ``blaj_bsa``, written in a
+session of that corner alone from the final database and its parasitics,
+with the functional constraints less their port drivers and loads. The top
+reads both for each corner, the latest model for setup and the earliest for
+hold. With OpenSTA, for the slow corner:
 
-- Every arc counts from the block's pin with a sharp edge. The top adds its
-  own driver's delay, and the clock's arrival at ``clk`` or ``apb_pclk``.
+.. code-block:: tcl
+
+   read_liberty -corner ss -max blaj_bsa_ss.lib
+   read_liberty -corner ss -min blaj_bsa_ss_min.lib
+
+==================== ============================ ======================================
+file                 clock-to-output of outputs   read for
+==================== ============================ ======================================
+``blaj_bsa_ss.lib``  latest arrival               setup at SS, and the input arcs
+``blaj_bsa_ss_min``  earliest arrival             hold at SS (the top's receivers)
+``.lib``
+``blaj_bsa_ff.lib``  latest arrival               setup at FF
+``blaj_bsa_ff_min``  earliest arrival             hold at FF, the corner where hold
+``.lib``                                          binds
+==================== ============================ ======================================
+
+A top that reads only ``blaj_bsa_CORNER.lib`` for both analyses times its
+receivers' hold against the latest arrival, which was up to 34.5 ps late at
+SS (``m_axis_tdata[6]``) and 15.5 ps at FF (``scan_out[6]``) on release_4,
+and so passes hold paths that fail.
+
+The arcs follow these conventions, which the top's timing must follow too:
+
+- Every arc counts from the block's pin. The top adds its own driver's
+  delay, and the clock's arrival at ``clk`` or ``apb_pclk``.
+- The setup and hold arcs of an input are tables of the input's transition
+  (``constrained_pin_transition``) at 5, 10, 20, 40, 80, 160 and 320 ps,
+  read linearly between points. Both files of a corner carry the same
+  tables. A slow data edge slows the first stage behind the pin, so from 5
+  to 80 ps a setup arc grows by up to 24.5 ps at SS (``scan_in[2]``), and
+  the hold arc shrinks as much.
+- The arcs hold for a sharp edge at the clock pin. A slow clock edge
+  lengthens the block's tree, which the models do not show (see Clocks for
+  the insertion behind a BUFx2).
 - The block's clock insertion is inside the setup and hold arcs, so a setup
   arc is usually negative. The clock pins also carry
   ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, for the tile's
-  tree.
+  tree. The top must time with propagated clocks: with an ideal clock
+  OpenSTA takes the clock-tree-path arc out of the clock-to-output.
 - There is no on-chip variation, uncertainty or port delay in the arcs. The
   top applies its own.
-- Setup and hold arcs are scalar. A slow edge at a pin is not in them.
-- Each output has one clock-to-output table over its load, the latest
-  arrival. The timer reads it at the net's load plus the pin's own
-  capacitance.
+- The clock-to-output tables are of the load. The timer reads them at the
+  net's load plus the pin's own capacitance.
 - An arc of a reset input, where the model has one, comes from the block's
   crossing bound and means nothing at the top, which gives the resets no
   input delay.
 
-The ``view_check`` check compares every arc of each model with flat timing of
-the final database at that corner, set up as the model was written (clocks
-and case analysis of the functional mode, sharp edges at the pins, no
-derate, uncertainty or exception, 4 fF on the outputs). For an input it
-takes the worst path from the port at time 0 to a register or macro of each
-clock, so the flat setup arc is the data arrival less the capture clock's
-latency plus the setup time, exactly as ``write_timing_model`` forms it. For
-an output it takes the latest arrival from the clock edge. A setup or hold
-arc must agree to 1 ps, since both sides time the same paths from the same
-edges. A clock-to-output must agree to 2 ps, because the timer interpolates
-the table linearly between its load points and the model lumps the port
-net's wire at its driver. It also compares the LEF's pins with the netlist's
+The timer writes setup and hold arcs as scalars at the input transition
+that the constraints give, so ``flow/views.tcl`` writes one model at each
+transition of the index and gathers the scalars into the tables. The
+earliest model is the latest with each clock-to-output entry lowered by the
+flat timing's gap between the latest and the earliest arrival at that port,
+timed at the entry's load, and each transition entry likewise.
+
+The ``view_check`` check compares every arc of both models with flat timing
+of the final database at that corner, set up as the models were written
+(clocks and case analysis of the functional mode, no derate, uncertainty or
+exception, 4 fF on the outputs). For an input it takes the worst path from
+the port at time 0 to a register or macro of each clock, at input
+transitions of 10, 30, 120 and 250 ps, so that one is an index point and the
+others lie between points or in the last segment. The flat setup arc is the
+data arrival less the capture clock's latency plus the setup time, exactly
+as ``write_timing_model`` forms it, and hold the other way round. For an
+output it takes the latest arrival from the clock edge against the latest
+model and the earliest against the earliest model. An arc must agree to
+1 ps at an index point and to 2 ps elsewhere, because the timer
+interpolates linearly between points and the model lumps the port net's
+wire at its driver. It also compares the LEF's pins with the netlist's
 ports, their edges with the floorplan's ``pin_edges``, the supply pins with
-M8 and M9, and checks that no obstruction covers a pin.
+M8 and M9, and checks that no obstruction covers a pin. Given a copy of the
+latest model as the earliest, it fails on the clock-to-output arcs.
 
 ======================================== ============ ============
-``view_check``, run on release_3's       SS           FF
+``view_check``, run on release_4's       SS           FF
 database and views
 ======================================== ============ ============
-arcs compared                            928          928
-largest setup or hold difference         0.00 ps      0.00 ps
-largest clock-to-output difference       0.82 ps      0.82 ps
-earliest flat clock-to-output below      34.5 ps      15.5 ps
-the model's (not judged)
+arcs compared, latest model              3,148        3,148
+arcs compared, earliest model            3,148        3,148
+largest setup or hold difference         0.38 ps      0.38 ps
+largest clock-to-output difference,      0.82 ps      0.82 ps
+latest
+largest clock-to-output difference,      0.81 ps      0.81 ps
+earliest
 LEF pins on their planned edges          300 of 300
 ======================================== ============ ============
-
-Two things are outside the models, and the tile's timing has to allow for
-them:
-
-- The model's clock-to-output is the latest arrival, so a hold check at the
-  receiver sees no earlier one. The earliest flat arrival is up to 34.5 ps
-  earlier at SS (``m_axis_tdata[6]``) and 15.5 ps at FF (``scan_out[6]``).
-- A slow edge at a clock pin lengthens the block's tree. Behind the
-  specification's BUFx2 port driver the mean insertion is 46 ps more at SS
-  than from a sharp edge (see Clocks), of which the driver's own delay is
-  part. A slow data edge likewise slows the first stage behind an input,
-  which the scalar setup arcs do not show.
 
 Clocks
 ------
@@ -185,21 +219,21 @@ clock    corner sinks       count  minimum / mean / maximum   skew      behind B
 The models' ``max_clock_tree_path`` of ``clk`` (rising) is 509.1 ps at SS and
 275.7 ps at FF, the same as the latest register above. Their
 ``min_clock_tree_path`` (401.8 ps at SS, 212.3 ps at FF) is 10.0 ps and 5.4 ps
-below our earliest macro, and which pin sets it has not been traced.
-Sign-off (run release_3) reads the mean ``clk`` arrival at the registers
+below the earliest macro, and which pin sets it has not been traced.
+Sign-off (run release_4) reads the mean ``clk`` arrival at the registers
 as 513 ps at SS and 269 ps at FF, behind the specification's port driver,
 and a port skew of 33.3 ps at SS in ``func`` against its limit of 58.8 ps.
 In ``shift``, where ``scan_en`` makes every ``clk`` register a port
 register, the port skew is 38.5 ps against 0.5 ns, and that is the figure
 the sign-off report lists as port skew.
 
-Sign-off of release_3 read setup slack of +32.0 ps at SS, +220.2 ps at TT
+Sign-off of release_4 read setup slack of +32.0 ps at SS, +220.2 ps at TT
 and +298.0 ps at FF in ``func``, and hold slack of +4.86 ps at SS, +7.64 ps
 at TT and +7.81 ps at FF, the same in ``shift``. The worst hold path runs
 from ``u_sched/a_row[1]`` to ``u_score/step_row[1]``, between two branches
 of the ``clk`` tree that move apart by about 24 ps from the wire estimate
 to extraction; the flow keeps 25 ps of hold in hand before routing for it.
-Release_3 keeps only 4.86 ps of hold at SS on that path, so a top whose
+Release_4 keeps only 4.86 ps of hold at SS on that path, so a top whose
 flat timing reads the block's paths differently from the block alone (other
 parasitics at its edges, other derates) should time hold inside the block
 from its netlist and parasitics, not rest on the models for it.
@@ -267,30 +301,32 @@ output buffer's read pointer at the east edge directly, because registering
 it would break the handshake.
 
 Seen from the block's clock pin, as the models give it, the worst arcs of
-each interface are these (setup and clock-to-output from the SS model, hold
-from the FF model, clock-to-output at 4 fF, interpolated linearly in the
-model's load table). The models are those of release_3:
+each interface are these: setup from the SS model and hold from the FF
+model at an input transition of 20 ps, the latest clock-to-output from the
+SS model and the earliest from the FF earliest model, both at 4 fF plus the
+pin's own capacitance. ``scripts/interface_arcs.py`` reads them from the
+models of release_4 (``python3 scripts/interface_arcs.py build/views 20 4``):
 
-============================================== ============ =========== ===============
-ports                                          setup (SS)   hold (FF)   clock-to-output
-                                                                        (SS)
-============================================== ============ =========== ===============
-``s_axis_tdata``                               -132.0 ps    188.1 ps
-``s_axis_tvalid``, ``tlast``, ``tuser``        -82.9 ps     173.1 ps
-``m_axis_tready``                              4.2 ps       159.3 ps
-``m_axis_*`` outputs                                                    748.0 ps
-``s_axis_tready``                                                       682.4 ps
-``apb_*`` inputs, against ``apb_pclk``         388.5 ps     0.0 ps
-``apb_*`` outputs, against ``apb_pclk``                                 289.8 ps
-``scan_in[6:0]``, ``scan_out[6:0]``            -221.2 ps    194.1 ps    751.0 ps
-``scan_in[7]``, ``scan_out[7]``                68.1 ps      -19.9 ps    322.6 ps
-============================================== ============ =========== ===============
+======================================= ========== ========= =============== ===============
+ports                                   setup (SS) hold (FF) clock-to-output clock-to-output
+                                                             latest (SS)     earliest (FF)
+======================================= ========== ========= =============== ===============
+``s_axis_tdata``                        -125.0 ps  181.8 ps
+``s_axis_tvalid``, ``tlast``, ``tuser`` -75.6 ps   166.6 ps
+``m_axis_tready``                       11.6 ps    153.3 ps
+``m_axis_*`` outputs                                         748.9 ps        337.4 ps
+``s_axis_tready``                                            687.5 ps        351.4 ps
+``apb_*`` inputs, against ``apb_pclk``  395.4 ps   -3.3 ps
+``apb_*`` outputs, against ``apb_pclk``                      290.4 ps        100.0 ps
+``scan_in[6:0]``, ``scan_out[6:0]``     -213.9 ps  187.8 ps  751.6 ps        319.4 ps
+``scan_in[7]``, ``scan_out[7]``         74.1 ps    -25.0 ps  323.3 ps        161.8 ps
+======================================= ========== ========= =============== ===============
 
-For example, ``s_axis_tdata`` may reach the pin up to 132 ps after the
-capturing ``clk`` edge reaches the block's ``clk`` pin, and must then be held
-for 188 ps after that edge at FF. The tile's tree therefore reaches the
-block's ``clk`` pin about one insertion delay ahead of the neighbours'
-registers, as the budgets above assume.
+For example, ``s_axis_tdata`` with a 20 ps edge may reach the pin up to
+125 ps after the capturing ``clk`` edge reaches the block's ``clk`` pin,
+and must then be held for 182 ps after that edge at FF. The tile's tree
+therefore reaches the block's ``clk`` pin about one insertion delay ahead
+of the neighbours' registers, as the budgets above assume.
 
 West stream
 -----------
@@ -323,7 +359,7 @@ the address of column 63 of a row's last step to the edge that puts the beat
 of columns 60 to 63 on the port. It is 12 cycles for every row while
 ``m_axis_tready`` stays high, within the specification's bound of 14 (384
 rows of the workload run and 96 of the late-tile run). ``make checks`` of
-release_3 measures it on the RTL, and sign-off proved release_3's netlist
+release_4 measures it on the RTL, and sign-off proved release_4's netlist
 equal to the RTL with ``scan_en`` low. Back-pressure is allowed at any time.
 It delays rows and slows the engine, but no beat is lost. After a stream error or a
 core reset the receiver must discard the incomplete row or sequence that it
@@ -388,7 +424,7 @@ chain    ports                                flops   polarity
 ======== ==================================== ======= =============
 
 Every chain shifted 96 bits at its length and polarity in the gate-level
-shift simulation of the final netlist (``make checks`` on release_3's
+shift simulation of the final netlist (``make checks`` on release_4's
 netlist). The 8,867 scan flops and the clock gates take ``scan_en`` through
 a buffer tree of four levels (609, 58, 8 and 1 buffers) that the scan stage
 builds by location from its south pin. In ``shift`` mode ``scan_en`` is
@@ -399,7 +435,7 @@ and it must be low in functional operation. Its paths to the SE pins of the
 crossing bounds of the shift mode start at registers, not at ports. That
 assumes the tester runs both clocks from one edge in shift.
 
-In release_3 the worst setup slack of ``scan_en`` in shift was +4,262 ps at
+In release_4 the worst setup slack of ``scan_en`` in shift was +4,262 ps at
 SS and +4,583 ps at FF, and its worst hold slack +138.3 ps at SS and
 +71.9 ps at FF (the ECO's timing of the extracted database, one corner a
 session). The shift mode as a whole met hold by 4.86 ps at SS, on the same
@@ -410,7 +446,7 @@ Power and IR drop
 
 Standard-cell power is measured at TT from the gate-level runs of the final
 netlist with extracted parasitics and propagated clocks (``make checks`` on
-release_3's database). The macros are abstract models, so their share is an
+release_4's database). The macros are abstract models, so their share is an
 estimate. The specification states 3.0 mW for each 256x128 macro and 1.2 mW for each
 two-port macro, 15.6 mW for the seven, and sign-off's IR analysis takes
 those figures.
@@ -424,14 +460,14 @@ idle                2.540 mW          14.1%                15%
 =================== ================= ==================== =================================
 
 With the macros at their stated power, the block takes about 33.6 mW in the
-sustained run, an estimate. Sign-off's power check (run release_3) gives
+sustained run, an estimate. Sign-off's power check (run release_4) gives
 57.83 mW at TT over the whole workload run, of which it puts 39.45 mW in the
 macros (their Liberty models and the stated 15.6 mW). That share rests on
 the abstract macro models as well, so it is an estimate too. We have no idle
 or quarter-load figure for the macros.
 
 Static IR drop is judged at 3% on each rail, counted from the M9 supply
-pins, with the stated macro power. Sign-off (run release_3) reads 1.01%
+pins, with the stated macro power. Sign-off (run release_4) reads 1.01%
 (7.05 mV) on ``VDD`` and 1.15% (8.06 mV) on ``VSS``, both worst at
 ``u_acc``, with ideal supplies on all 21 ``VDD`` and 22 ``VSS`` pin shapes
 on M9. The block therefore claims 3% of the chip's drop at the cells and

@@ -308,6 +308,36 @@ changed script was not run on the placed database that
 sustained window was not moved into the second sequence, so the variation
 between windows of steady load is not known.
 
+Hand-off view checks on bad inputs
+----------------------------------
+
+The checks of the hand-off views were run on four bad inputs of
+``scripts/negative_checks.sh`` (cases ``view_check_lef``,
+``view_check_liberty``, ``view_check_earliest`` and ``clock_insertion``) on
+the final database of release_3 with the timing models that commit 32a3346
+writes from it, a latest and an earliest model at SS. All four failed for
+the planted fault:
+
+==================== ============================================== ========================================================= =====
+case                 bad input                                      result line (shortened)                                   time
+==================== ============================================== ========================================================= =====
+view_check_lef       abstract with ``s_axis_tdata[17]`` moved to    ``FAIL view_check: lef: 1 faults, s_axis_tdata[17] on     1 s
+                     the east edge                                  the east edge, planned west``
+view_check_liberty   latest SS model whose setup table of           ``FAIL view_check: ss: 4 arcs apart, latest setup         204 s
+                     ``s_axis_tdata[5]`` (rise) is 50 ps late       s_axis_tdata[5] rise against clk at 10: model -130.4,
+                                                                    flat -180.4 ps``
+view_check_earliest  a copy of the latest SS model given as the     ``FAIL view_check: ss: 188 arcs apart, earliest output    205 s
+                     earliest, as the models of release 1.0 were    m_axis_tlast rise against clk at 4: model 689.7, flat
+                                                                    665.9 ps``, the earliest clock-to-output up to 34.47 ps
+                                                                    off
+clock_insertion      SS parasitics missing                          ``FAIL clock_insertion: ss: ... missing.spef not found``  0 s
+==================== ============================================== ========================================================= =====
+
+The first run of ``view_check_earliest`` counted as a miss: it left the
+latest model at the check's default, the release_3 model with scalar checks,
+and failed on all 3,148 arcs instead of the planted fault. The case now
+names both models.
+
 Release run results
 -------------------
 

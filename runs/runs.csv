@@ -36,3 +36,6 @@ route_5,d0d28d3,detailed route (run release_2; killed out of memory in the fourt
 global_route_6,7e5e011,global route (run release_3; hold margin 25 ps),0.0233,0.000,0.0250,0,,,
 route_6,7e5e011,detailed route (run release_3; 8 passes; extracted in the ECO stage; no swap needed),0.0320,0.000,0.0049,0,0,,
 signoff_release3,7e5e011,sign-off of the final database (release 1.0; SIGNOFF PASS with --release),0.031992,,0.004856,,0,10688.6,81635
+global_route_7,32a3346,global route (run release_4; hold margin 25 ps; as release_3),0.0233,0.000,0.0250,0,,,
+route_7,32a3346,detailed route (run release_4; 8 passes; extracted in the ECO stage; as release_3),0.0320,0.000,0.0049,0,0,,
+signoff_release4,32a3346,sign-off of the final database (release 1.0.1; SIGNOFF PASS with --release and the lock compared),0.031992,,0.004856,,0,10688.6,81635

@@ -13,37 +13,45 @@ the clock trees and repair, at 16 lanes.
 
 ## Targets and results
 
-**Release 1.0, signed off: SIGNOFF PASS.** Run release_3, `make signoff`
-from a clean checkout of commit 7e5e011, built the final database; the
-sign-off command passed on it with `--record` and then with `--release`
-(every check, nothing open), and all seven of the project's own checks
-passed on it. Every figure below is from run release_3 unless the last
-column names another run; runs/release.rst has the record of the run and
-the before-and-after table against signoff_pass, the last sign-off before
-it (commit 977e937).
+**Release 1.0.1, signed off: SIGNOFF PASS.** Run release_4, `make signoff`
+from a clean checkout of commit 32a3346 beside the locked limits and
+testbench, built the final database; the sign-off command passed on it with
+the lock compared, then with `--record` and then with `--release` (every
+check, nothing open), and all seven of the project's own checks passed on
+it. Its layout is release 1.0's: every figure of release_4 equals release_3's.
+What changed are the timing models, which now carry the earliest
+arrivals and take the input transition (doc/integration.rst). Every figure
+below is from run release_4 unless the last column names another run;
+runs/release.rst has the record of the run and the before-and-after table
+against release_3.
+
+| release | build commit | records commit | run | verdict |
+|---|---|---|---|---|
+| 1.0 | 7e5e011 | 36262b8 | release_3 | SIGNOFF PASS with `--release`; the lock was not compared in that run (its checkout had no locked copy beside it) |
+| 1.0.1 | 32a3346 | the commit that adds this row | release_4 | SIGNOFF PASS with `--release`, the lock compared in the same run; all seven own checks pass |
 
 | target | specification | measured | where from |
 |---|---|---|---|
-| clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | met: +32.0 ps at SS, +220.2 ps at TT, +298.0 ps at FF, routed and extracted | `signoff run` on release_3's final database |
+| clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | met: +32.0 ps at SS, +220.2 ps at TT, +298.0 ps at FF, routed and extracted | `signoff run` on release_4's final database |
 | hold | met at every corner, 8 ps uncertainty | met: +4.86 ps at SS, +7.64 ps at TT, +7.81 ps at FF, both modes | as above |
 | clock-pin slew | at most 60 ps at TT | 32.7 ps, no pin over | as above |
 | port skew | at most 58.8 ps | 33.3 ps (func), 38.5 ps (shift, limit 0.5 ns) | as above |
 | slew | at most 320 ps, no pin within a tenth of it | met: worst 247.9 ps at SS (77.5%), 208.2 ps at TT, 215.2 ps at FF | as above |
 | throughput | at most 1,075 cycles a pair | 1,030 | as above (bench) |
 | output latency | at most 14 cycles, the same for every row | 12 for all 384 rows of the workload and 96 of the late run | `make checks` (`scripts/latency.py` on RTL waveforms) |
-| idle power | at most 15% of sustained | 14.1% (2.540 of 17.991 mW) | `make checks` on release_3's netlist, TT, extracted, clocks propagated (runs/own_checks.rst) |
+| idle power | at most 15% of sustained | 14.1% (2.540 of 17.991 mW) | `make checks` on release_4's netlist, TT, extracted, clocks propagated (runs/own_checks.rst) |
 | quarter-load power | at most 40% of sustained | 33.9% (6.103 mW) | as above |
-| total power | (figure) | 57.83 mW on the workload, 39.45 mW of it in the macros (their Liberty power and the stated 15.6 mW) | sign-off of release_3 |
+| total power | (figure) | 57.83 mW on the workload, 39.45 mW of it in the macros (their Liberty power and the stated 15.6 mW) | sign-off of release_4 |
 | static IR drop | at most 3% a rail | 1.01% on VDD, 1.15% on VSS | as above |
-| SLVT share | at most 25% of cells | 16.98% (13,861 of 81,635) | `make checks` (`scripts/slvt.tcl`) on release_3 |
-| cells | about 50,000 (ceiling 100,000) | 63,359 synthesized, 81,635 placed after the tree and repair | sign-off of release_3 |
+| SLVT share | at most 25% of cells | 16.98% (13,861 of 81,635) | `make checks` (`scripts/slvt.tcl`) on release_4 |
+| cells | about 50,000 (ceiling 100,000) | 63,359 synthesized, 81,635 placed after the tree and repair | sign-off of release_4 |
 | outline | about 2:1 at 54%, die at most 29,500 um2 | 232.4 x 118.8 um core (1.96:1), die 29,147 um2, 62.5% utilization | as above |
 | scan | full scan, eight chains, chain 7 on `pclk` | 8,867 scan flops, 7 chains of 1,258 to 1,259 on `clk`, 55 on `pclk`, stitched in 10.8 um columns; every chain shifts on the final netlist | `scripts/check_floorplan.tcl`, `make checks` (`scripts/scan_shift.sh`) |
-| `scan_en` | timed in the shift mode, 5 ns budget | setup +4,262 ps at SS, hold +138.3 ps at SS and +71.9 ps at FF, extracted | ECO report of release_3 (one corner a session) |
-| hand-off views | timing models agree with flat timing | 928 arcs at SS and at FF, within 0.82 ps; abstract pins on their planned edges | `make checks` (`scripts/view_check.tcl`) on release_3 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`: 28 checks pass, record included; not applicable: lock (the run's checkout had no lock to compare; `--only lock` passes in the working checkout), frozen, antenna, rebuilt, levels, faults | sign-off of release_3 |
+| `scan_en` | timed in the shift mode, 5 ns budget | setup +4,262 ps at SS, hold +138.3 ps at SS and +71.9 ps at FF, extracted | ECO report of release_4 (one corner a session) |
+| hand-off views | timing models agree with flat timing, the earliest arrivals included | latest and earliest models, 3,148 arcs each at SS and at FF at four input transitions, within 0.82 ps; abstract pins on their planned edges | `make checks` (`scripts/view_check.tcl`) on release_4 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`: 29 checks pass, the lock and the record included; not applicable: frozen, antenna, rebuilt, levels, faults | sign-off of release_4 |
 
-The picture at the top is release_3's final GDS (`scripts/gds_picture.py`,
+The picture at the top is release_3's final GDS (release_4's final DEF is the same file byte for byte; `scripts/gds_picture.py`,
 as `make routed_picture` runs it): M2 dark blue, M3 vermilion, M4 green,
 M5 pink, M6 amber, M7 sky blue, the M8 and M9 supply straps outlined. The
 seven macros are the tall columns. The placement by unit, at commit 341f504,
@@ -71,10 +79,7 @@ reconciliation of the two power figures, which agree within 1.3% once the
 macros' own power is counted on both sides (runs/own_checks.rst). CI took
 599 s on this machine (a clean clone of the release commit, empty HOME).
 
-Also closed: sign-off. Release 1.0 is the final database of run release_3,
-built from commit 7e5e011 and signed off with `--release` with no open
-sign-off item (`signoff/pending` removed in 61ee409); its records landed in
-commit 36262b8, tagged `release-1.0`.
+Also closed: sign-off, and the releases in the table above.
 
 Open:
 - The wire estimate reads the clock tree's branches apart from the
@@ -109,11 +114,13 @@ Open:
   stage B. Replayed on the sign-off's mutated design, it fails on the l
   enable's mutant in all eleven runs and on the product enable's mutant in
   the ten that hold a step (all but idle), and passes with no mutant on.
-- The timing models give each output only its latest clock-to-output; the
-  earliest flat arrival is up to 34.5 ps lower at SS (doc/integration.rst).
 - The cell count is 63% over the plan's estimate of 50,000 on release_3
-  (81,635, of them 9,076 hold buffers); eight lanes would miss the
-  throughput goal, so 16 stay (runs/trial_netlist.rst).
+  (81,635); eight lanes would miss the throughput goal, so 16 stay
+  (runs/trial_netlist.rst). Of those cells 13,515 are hold buffers: 4,400
+  from the tree stage's repair on placement parasitics, 9,076 from the
+  route stage's repair with its 25 ps margin (the figure that earlier
+  records gave as the whole count), 14 beside endpoints and 25 at the scan
+  chains' heads, counted by instance name on the final database.
 
 ## Building
 
