@@ -28,7 +28,7 @@ against release_3.
 | release | build commit | records commit | run | verdict |
 |---|---|---|---|---|
 | 1.0 | 7e5e011 | 36262b8 | release_3 | SIGNOFF PASS with `--release`; the lock was not compared in that run (its checkout had no locked copy beside it) |
-| 1.0.1 | 32a3346 | the commit that adds this row | release_4 | SIGNOFF PASS with `--release`, the lock compared in the same run; all seven own checks pass |
+| 1.0.1 | 32a3346 | bb05f7f | release_4 | SIGNOFF PASS with `--release`, the lock compared in the same run; all seven own checks pass |
 
 | target | specification | measured | where from |
 |---|---|---|---|
