@@ -305,6 +305,128 @@ what the 25 ps hold margin pays for. Not done: a separate capacitance for
 clock nets, or for nets with the rule, fitted on extracted clock wires,
 which would let the hold margin shrink; it needs a new route stage to judge.
 
+Clock arrivals at every clock pin on release_3
+----------------------------------------------
+
+``scripts/clock_correlation.tcl`` (with ``clock_correlation.py``) timed
+every register, clock-gate and macro clock pin of release_3 four times, one
+corner a session: on the route stage's database with the estimate of the
+global routes, and on the final database with its extraction, at SS and at
+FF. Every pin arrives earlier extracted, and the plain registers' branch
+moves most. Latest arrivals, extracted minus estimate, mean / min / max in
+ps:
+
+==================== ====== ======================== ========================
+sinks                pins   SS                       FF
+==================== ====== ======================== ========================
+plain registers      575    -74.0 / -79.8 / -63.8    -36.6 / -40.5 / -29.9
+gated registers      8,237  -56.0 / -70.5 / -45.4    -25.1 / -33.1 / -18.0
+clock-gate pins      150    -48.1 / -59.9 / -41.9    -21.4 / -27.7 / -17.3
+macro clock pins     10     -49.6 / -58.6 / -44.9    -22.9 / -27.7 / -19.9
+pclk registers       55     -12.8 / -13.6 / -12.0    -5.4 / -6.1 / -4.7
+==================== ====== ======================== ========================
+
+The registers' arrivals spread over 580 to 634 ps on the estimate at SS and
+506 to 583 ps extracted. The earliest arrivals move about a tenth less.
+Over the worst hold path of every endpoint, a plain register launching into
+a gated register loses 12.4 ps of hold on average at SS from estimate to
+extraction (at most 20.9 ps), into a clock gate 18.2 ps and into a macro
+17.7 ps; at FF about 10 ps. The clock nets' own parasitics, estimate against
+extraction (wire only, the SS files; the three extracted corners share one
+file):
+
+================== ===== ================== ================== ============
+rule               nets  capacitance        resistance         length
+================== ===== ================== ================== ============
+double spacing     312   1,960 to 1,382 fF  340 to 321 kohm    0.975
+(CTS_NDR)                (0.705)            (0.944)
+default            1,355 5,014 to 4,817 fF  1,794 to 1,419     0.907
+                         (0.961)            kohm (0.791)
+================== ===== ================== ================== ============
+
+M5 is the outlier: clock wires there extract at 0.100 fF/um with the rule
+and 0.109 without, against the estimate's 0.185, which was fitted on signal
+nets. The stage delays carry the error in the driving cells, which see a
+smaller load: the trunk's four double-spacing buffers ahead of every gate
+lose 14% of their delay extracted, the double-spacing buffers behind the
+gates 6%, the default-rule ones about 5%, the delay buffers and gates
+1.3 to 1.4 ps each. Wire delays change by 2 ps or less, but on the port net
+(17.4 ps at SS, with the port's driving cell).
+
+Clock derates fitted on release_3
+---------------------------------
+
+A capacitance of their own for the clock nets cannot be given to the
+estimate: the per-layer values serve every net, and reading the clock nets'
+parasitics from a file of their own (``read_spef``) drops the estimate of
+every other net. The route stage therefore brings the clock tree's delays to
+the extracted ones by timing derates on its cells and nets, one factor per
+class, fitted by ``scripts/clock_derate_fit.tcl`` as the ratio of the summed
+extracted to the summed estimated delays, late and early, SS and FF. A
+cell's derate is the
+factor times the constraints' own 0.95 and 1.05, since an instance derate
+replaces the global one.
+
+=============================================== ===== ============= ============
+class                                           cells cell factor   net factor
+=============================================== ===== ============= ============
+trunk buffers (double spacing, no gate above)   4     0.872         0.771
+double-spacing buffers behind a gate            150   0.943         0.845
+default-rule buffers                            1,080 0.956         0.826
+plain registers' branch buffer                  1     0.914         0.607
+macro clock buffers                             7     0.998         0.738
+delay buffers                                   268   0.972         0.870
+clock gates                                     150   0.959         0.706
+pclk tree buffers                               5     0.962         0.924
+=============================================== ===== ============= ============
+
+No corner's ratio departs from its class factor by more than 2.4%, so one
+set serves SS and FF. The port nets take none, because the timer applies no
+net derate to a wire that a port drives; that error is common to every pin
+of a clock and moves no skew. With the derates, release_3's estimate and
+extraction agree on the offsets between branches: plain into gated
+registers 4.4 ps at SS (was 12.4), plain into gates 3.1 ps (18.2), gated
+into plain -3.8 ps (-22.5), gated into gated -0.2 ps (-4.9). The spread
+within a pair of classes still reaches 18 ps at SS and 13 ps at FF, since
+one factor cannot follow each buffer's load. Over all endpoints the
+standard deviation of the hold slack's change from estimate to extraction
+falls from 7.54 to 5.85 ps at SS and from 4.51 to 3.28 ps at FF. On the ten
+endpoints that end under 25 ps at SS the mean slack is 40.3 ps estimated,
+29.6 ps derated and 18.9 ps extracted, so the derates take up half of the
+loss there; the rest is outside the clock tree's delays (the smaller clock
+slews at the registers' pins, which shorten clock-to-output, and the data
+wires).
+
+The committed ``flow/clock_derates.tcl`` is the same script's fit on run
+route_c3 (runs/clock_tree.rst), whose tree has the plain registers behind
+nine cluster buffers; they form the plain-branch class there:
+
+=============================================== ===== ============= ============
+class                                           cells cell factor   net factor
+=============================================== ===== ============= ============
+trunk buffers (double spacing, no gate above)   3     0.858         0.697
+double-spacing buffers behind a gate or cluster 159   0.945         0.845
+default-rule buffers                            1,072 0.958         0.834
+plain registers' cluster buffers                9     0.939         0.688
+macro clock buffers                             7     0.996         0.732
+delay buffers                                   188   0.972         0.851
+clock gates                                     150   0.960         0.714
+pclk tree buffers                               5     0.974         none
+=============================================== ===== ============= ============
+
+The pclk tree's nets read 0.98 to 1.00 of their estimate there, so the fit
+gives them no factor. On route_c3 the plain registers now move like the gated ones (-60.5 against
+-58.5 ps mean at SS, plain estimate), and with the derates every class of
+clk sink reads within 1 ps of the same residual, -23.6 to -24.6 ps at SS
+and -7.1 to -7.8 ps at FF, which is the port net's share and moves no skew.
+Release_3's fit above was used by the candidate runs of runs/clock_tree.rst,
+with its cluster buffers taken as double-spacing buffers behind a gate.
+
+The timer's wire delay on extracted signal nets, about 1.2 times the
+estimate's on the median net while the Elmore delays agree (section
+Correlation above), is still not explained. On the clock nets the wire delays
+agree within 2 ps but on the port net.
+
 What was not done
 -----------------
 

@@ -39,3 +39,10 @@ signoff_release3,7e5e011,sign-off of the final database (release 1.0; SIGNOFF PA
 global_route_7,32a3346,global route (run release_4; hold margin 25 ps; as release_3),0.0233,0.000,0.0250,0,,,
 route_7,32a3346,detailed route (run release_4; 8 passes; extracted in the ECO stage; as release_3),0.0320,0.000,0.0049,0,0,,
 signoff_release4,32a3346,sign-off of the final database (release 1.0.1; SIGNOFF PASS with --release and the lock compared),0.031992,,0.004856,,0,10688.6,81635
+global_route_c1,52f7c6c+,global route (release_3's placement; tree without hold repair; clock derates; hold margin 15 ps; 6525 hold buffers),0.0201,0.000,0.0150,0,,,
+global_route_c2,52f7c6c+,global route (plain registers in nine clusters; clock derates; hold margin 15 ps; 5715 hold buffers),0.0250,0.000,0.0150,0,,,
+global_route_c3,52f7c6c+,global route (clusters and scan chains in clock order; hold margin 15 ps; 490 hold buffers),0.0133,0.000,0.0150,0,,,
+global_route_c3_25,52f7c6c+,global route (as global_route_c3 with a hold margin of 25 ps; 4301 hold buffers),0.0140,0.000,0.0250,0,,,
+route_c3,52f7c6c+,detailed route of global_route_c3 (5 passes; extracted in the ECO stage; netlist fails structure and equivalence: scan outputs moved off their buffers),0.0126,0.000,0.0041,0,0,,68633
+global_route_c4,52f7c6c+,global route (as global_route_c3 with setup repaired after the last slew repair; 490 hold buffers),0.0241,0.000,0.0150,0,,,
+global_route_c5,52f7c6c+,global route (HEAD's tree and route stages; derates fitted on route_c3; hold margin 16 ps; 546 hold buffers),0.0233,0.000,0.0160,0,,,

@@ -35,12 +35,26 @@ def node_name(token, names):
     return clean(token)
 
 
-def read_spef(path, pin_caps=None, elmore=True, keep=(), kept=None):
-    """Per net: total capacitance (fF), Elmore delay (ps) of each load pin.
-    The networks of the nets in keep go into kept."""
+class SpefNet:
+    """One net of a SPEF file: total capacitance (fF), the units of its lines
+    (fF and ohm a file unit), the file's name map and the split lines."""
+
+    def __init__(self, name, total, c_unit, r_unit, names):
+        self.name = name
+        self.total = total
+        self.c_unit = c_unit
+        self.r_unit = r_unit
+        self.names = names
+        self.connections = []
+        self.capacitors = []
+        self.resistors = []
+
+
+def spef_nets(path, detail=None):
+    """Every net of a SPEF file, with its capacitor and resistor lines where
+    detail accepts the net's name, or for every net without it."""
     names = {}
-    r_unit = c_unit = 1.0
-    nets = {}
+    c_unit = r_unit = None
     state = None
     with open(path) as spef:
         for line in spef:
@@ -49,51 +63,66 @@ def read_spef(path, pin_caps=None, elmore=True, keep=(), kept=None):
                 c_unit = float(fields[1]) * {'PF': 1e3, 'FF': 1.0}[fields[2]]
             elif line.startswith('*R_UNIT'):
                 fields = line.split()
-                r_unit = float(fields[1]) * {'OHM': 1e-3, 'KOHM': 1.0}[fields[2]]
+                r_unit = float(fields[1]) * {'OHM': 1.0, 'KOHM': 1e3}[fields[2]]
             elif line.startswith('*NAME_MAP'):
                 state = 'map'
             elif line.startswith('*D_NET'):
+                if c_unit is None or r_unit is None:
+                    raise SystemExit('%s has no units ahead of its nets' % path)
                 fields = line.split()
-                net = clean(names.get(fields[1], fields[1]))
-                total = float(fields[2]) * c_unit
-                pins, driver, caps, resistors = [], None, {}, []
+                name = clean(names.get(fields[1], fields[1]))
+                net = SpefNet(name, float(fields[2]) * c_unit, c_unit, r_unit, names)
+                wanted = detail is None or detail(name)
                 state = 'conn'
             elif line.startswith('*CAP'):
                 state = 'cap'
             elif line.startswith('*RES'):
                 state = 'res'
             elif line.startswith('*END'):
-                delays = {}
-                if elmore:
-                    if pin_caps:
-                        for pin in pins:
-                            if pin != driver:
-                                caps[pin] = caps.get(pin, 0.0) + pin_caps.get(pin, 0.0)
-                    delays = elmore_delays(driver, pins, caps, resistors)
-                nets[net] = (total, delays)
-                if net in keep:
-                    kept[net] = (driver, pins, dict(caps), list(resistors))
+                yield net
                 state = None
             elif state == 'map':
                 fields = line.split()
                 if len(fields) == 2:
                     names[fields[0]] = fields[1]
             elif state == 'conn' and line[:2] in ('*I', '*P'):
-                fields = line.split()
-                pin = node_name(fields[1], names)
-                pins.append(pin)
-                if (fields[0] == '*I' and fields[2] == 'O') or (fields[0] == '*P' and fields[2] == 'I'):
-                    driver = pin
-            elif state == 'cap' and elmore:
-                fields = line.split()
-                if len(fields) >= 3:
-                    node = node_name(fields[1], names)
-                    caps[node] = caps.get(node, 0.0) + float(fields[-1]) * c_unit
-            elif state == 'res' and elmore:
-                fields = line.split()
-                if len(fields) >= 4:
-                    resistors.append((node_name(fields[1], names), node_name(fields[2], names),
-                                      float(fields[3]) * r_unit))
+                net.connections.append(line.split())
+            elif state == 'cap' and wanted:
+                net.capacitors.append(line.split())
+            elif state == 'res' and wanted:
+                net.resistors.append(line.split())
+
+
+def read_spef(path, pin_caps=None, elmore=True, keep=(), kept=None):
+    """Per net: total capacitance (fF), Elmore delay (ps) of each load pin.
+    The networks of the nets in keep go into kept."""
+    nets = {}
+    for net in spef_nets(path, None if elmore else keep.__contains__):
+        r_unit = net.r_unit * 1e-3
+        pins, driver, caps, resistors = [], None, {}, []
+        for fields in net.connections:
+            pin = node_name(fields[1], net.names)
+            pins.append(pin)
+            if (fields[0] == '*I' and fields[2] == 'O') or (fields[0] == '*P' and fields[2] == 'I'):
+                driver = pin
+        for fields in net.capacitors:
+            if len(fields) >= 3:
+                node = node_name(fields[1], net.names)
+                caps[node] = caps.get(node, 0.0) + float(fields[-1]) * net.c_unit
+        for fields in net.resistors:
+            if len(fields) >= 4:
+                resistors.append((node_name(fields[1], net.names), node_name(fields[2], net.names),
+                                  float(fields[3]) * r_unit))
+        delays = {}
+        if elmore:
+            if pin_caps:
+                for pin in pins:
+                    if pin != driver:
+                        caps[pin] = caps.get(pin, 0.0) + pin_caps.get(pin, 0.0)
+            delays = elmore_delays(driver, pins, caps, resistors)
+        nets[net.name] = (net.total, delays)
+        if net.name in keep:
+            kept[net.name] = (driver, pins, dict(caps), list(resistors))
     return nets
 
 

@@ -8,6 +8,7 @@ set platform_dir $::env(PLATFORM_DIR)
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set_thread_count $threads
 source [file join $root_dir flow plan.tcl]
+source [file join [file dirname $script_file] routed_wire.tcl]
 
 proc setting {name default} {
   if {[info exists ::env($name)]} {
@@ -242,52 +243,23 @@ if {$step eq "timing"} {
   exit
 }
 
-# Routed wire length per layer and vias per cut layer of every signal net,
-# from the router's own wires. Decoder codes: 0 to 3 start a path, 4 and 5
-# are points, 6 and 7 vias, 12 the end.
+# routed wire length per layer and vias per cut layer of every signal net
 if {$step eq "geometry"} {
   read_db $routed_db
   write_netlist [file join $out_dir routed_netlist.tsv]
-  set units [[ord::get_db_tech] getDbUnitsPerMicron]
-  set decoder [odb::dbWireDecoder]
   set channel [open [file join $out_dir routed_geometry.tsv] w]
   puts $channel "net\tpins\tM1\tM2\tM3\tM4\tM5\tM6\tM7\tV1\tV2\tV3\tV4\tV5\tV6"
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
       continue
     }
-    foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-      set length($layer) 0
-    }
-    foreach cut {V1 V2 V3 V4 V5 V6 V7 V8} {
-      set vias($cut) 0
-    }
-    $decoder begin [$net getWire]
-    set previous {}
-    set layer ""
-    while {[set code [$decoder next]] != 12} {
-      if {$code <= 3} {
-        set previous {}
-        set layer [[$decoder getLayer] getName]
-      } elseif {$code == 4 || $code == 5} {
-        set point [lrange [$decoder getPoint] 0 1]
-        if {[llength $previous]} {
-          set length($layer) [expr {$length($layer) + abs([lindex $point 0] - [lindex $previous 0])
-                                    + abs([lindex $point 1] - [lindex $previous 1])}]
-        }
-        set previous $point
-      } elseif {$code == 6 || $code == 7} {
-        set via [expr {$code == 7 ? [$decoder getTechVia] : [$decoder getVia]}]
-        incr vias([[[$via getBottomLayer] getUpperLayer] getName])
-        set layer [[$decoder getLayer] getName]
-      }
-    }
+    lassign [routed_wire $net] lengths vias
     set row [list [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]]
     foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-      lappend row [expr {double($length($layer)) / $units}]
+      lappend row [dict get $lengths $layer]
     }
     foreach cut {V1 V2 V3 V4 V5 V6} {
-      lappend row $vias($cut)
+      lappend row [dict get $vias $cut]
     }
     puts $channel [join $row "\t"]
   }

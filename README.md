@@ -77,26 +77,47 @@ the timing models, the abstract and the clock insertion; the project's own
 checks, each seen to fail on a bad input (runs/own_checks.rst); the
 reconciliation of the two power figures, which agree within 1.3% once the
 macros' own power is counted on both sides (runs/own_checks.rst). CI took
-599 s on this machine (a clean clone of the release commit, empty HOME).
+569 s on this machine (a clean clone of 52f7c6c, release 1.0.1's records,
+empty HOME).
 
 Also closed: sign-off, and the releases in the table above.
 
 Open:
-- The wire estimate reads the clock tree's branches apart from the
-  extraction (about 41 ps earlier at SS, and unequally by branch). Traced
-  on release_3 (runs/rc_correlation.rst, Clock branches on release_3): the
-  per-layer capacitance, fitted on signal nets, reads the clock trunk's
-  nets 5 to 64% high, most on the nets with the tree's double-spacing
-  rule, so branches with many trunk stages arrive earlier when extracted
-  than branches whose delay sits in delay chains. The worst hold path,
-  `u_sched/a_row[1]` to `u_score/step_row[1]`, loses 24.1 ps from global
-  route to extraction (28.98 to 4.86 ps at SS), 15.2 ps of it in that
-  clock offset, so the 25 ps margin held with under 1 ps to spare against
-  that loss, and it costs 9,076 hold buffers against 3,194 at 16 ps. A
-  capacitance of its own for clock nets is not done; it needs a new route
-  stage to judge. The timer's wire delay on extracted nets also reads about
-  1.2 times the estimate's on the median net while the Elmore delays agree,
-  which is not explained.
+- Release 1.1 (hold and clock-tree recovery) is under way and not signed
+  off. The flow at HEAD differs from release 1.0.1's build commit in the
+  tree and route stages, and has been run only through global routing on
+  release_3's placement (run global_route_c5: 546 hold buffers against
+  13,515 on release_3, setup +23.3 ps at SS, hold +35.7 and +16.0 ps at SS
+  and FF on the global routes). What it changes, with the runs that judged
+  each step (runs/clock_tree.rst, runs/rc_correlation.rst):
+  - The clock arrivals of every clock pin were compared, estimate against
+    extraction, at SS and FF on release_3. The global-route estimate puts
+    every clk pin 42 to 80 ps late at SS, the plain registers' branch most.
+    Since the estimate cannot give clock nets a capacitance of their own,
+    the route stage times the tree with derates on its cells and nets,
+    fitted on extraction (`flow/clock_derates.tcl`, fitted on route_c3).
+  - The plain registers sit behind nine cluster buffers at the depth of
+    the clock gates; the tree is 97 ps shallower and has 188 delay
+    buffers instead of 268.
+  - 12,268 of release_3's 13,490 repair hold buffers sat on scan inputs,
+    because links joined flops on different branches. The tree stage now
+    stitches the chains again in clock order (158 links between groups
+    instead of 6,101).
+  - Hold is repaired once, on the global routes, with 16 ps derived from
+    the loss to extraction on route_c3; setup is repaired again after the
+    last slew repair.
+  Still open there: the first routed candidate (route_c3) does not stand as
+  a design, because its re-stitching moved the scan outputs off their
+  buffers (fixed, and HEAD's tree stage passes the sign-off command's
+  structure and equivalence checks), and it read setup +12.6 ps at SS
+  (under the +20 ps kept; repaired at global route since) and hold +4.1 ps
+  at FF on one scan input. Its idle power rose to 2.622 mW (14.9% of
+  sustained, limit 15%) while sustained power fell to 17.644 mW: the
+  clusters' subtrees cost more at idle than the branch they replace, and
+  the delay buffers still balance every group to the latest. Idle power
+  by part is in runs/clock_tree.rst. The timer's wire delay on extracted
+  signal nets reads about 1.2 times the estimate's on the median net while
+  the Elmore delays agree, which is not explained.
 - Buffers put in by the ECO and routed again do not converge: the router
   takes every net again (1,428 markers after two passes on release_1's
   database, runs/release.rst), so the ECO swaps flavours only.
@@ -114,8 +135,8 @@ Open:
   stage B. Replayed on the sign-off's mutated design, it fails on the l
   enable's mutant in all eleven runs and on the product enable's mutant in
   the ten that hold a step (all but idle), and passes with no mutant on.
-- The cell count is 63% over the plan's estimate of 50,000 on release_3
-  (81,635); eight lanes would miss the throughput goal, so 16 stay
+- The cell count of the releases is 63% over the plan's estimate of
+  50,000 (81,635); eight lanes would miss the throughput goal, so 16 stay
   (runs/trial_netlist.rst). Of those cells 13,515 are hold buffers: 4,400
   from the tree stage's repair on placement parasitics, 9,076 from the
   route stage's repair with its 25 ps margin (the figure that earlier
@@ -153,6 +174,6 @@ KLayout and Python 3 (standard library only).
 | `tb/` | self-checking top-level testbench and the benches of the own checks |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/`, `Makefile` | synthesis settings and the Tcl stages from floorplan to GDS |
-| `scripts/` | floorplan check, power, latency, SLVT, scan shift, four-state, view and clock checks; wire calibration; sign-off tables |
+| `scripts/` | floorplan check, power, latency, SLVT, scan shift, four-state, view and clock checks; wire calibration, clock arrivals and the clock derates' fit, power by part, interface arcs; sign-off tables |
 | `signoff/` | sign-off configuration and locked limits; open sign-off items would stand in `signoff/pending`, which release 1.0 does not have |
 | `runs/` | table of runs and a record of each run that decided something |
