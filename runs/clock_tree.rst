@@ -327,8 +327,29 @@ sign-off command's structure and equivalence checks (``--only
 structure,equiv``). Its route stage, stopped after global
 routing (run global_route_c5, the derates fitted on route_c3 and 16 ps of
 hold), put in 546 hold buffers (82 on scan inputs) and read +23.3 ps of
-setup at SS and +35.7 and +16.0 ps of hold at SS and FF. It was not routed
-further in this session, so HEAD's flow has not yet been run end to end.
+setup at SS and +35.7 and +16.0 ps of hold at SS and FF. Its global routes were then
+routed in detail (run route_c5: five passes from 17,405 markers to none, 55
+minutes on twelve threads, peak 25.5 GB) and taken through the ECO stage.
+Extracted, in the ECO stage's one-corner sessions::
+
+   routed, ss: worst setup slack 9.8 ps, setup TNS 0.0 ps, worst hold slack 25.0 ps
+   routed, ff: worst setup slack 327.6 ps, setup TNS 0.0 ps, worst hold slack -0.9 ps
+   threshold-voltage swaps, round 1: 0
+   hold: u_stream_in/skid_data[9]$_DFF_P_/SI at -0.92 ps, shift at ff
+   hold: u_stream_in/skid_data[68]$_DFF_P_/D at 3.07 ps, shift at ff
+   hold: u_stream_in/skid_data[10]$_DFF_P_/D at 3.29 ps, shift at ff
+
+So HEAD's flow misses hold at FF by 0.92 ps on the head of chain 0 and
+keeps under 5 ps on two west inputs, all three paths from ports, whose
+loss to extraction the 16 ps margin did not cover; and setup lost 13.5 ps
+from the global routes (+23.3 ps) to extraction (+9.8 ps), under the +20 ps
+that the block keeps. The ECO found no flavour swap for the hold miss. The
+database holds about 68,700 cells (the same count gives 81,642 on
+release_3's routed database) with 546 hold buffers. It was not finished or
+signed off, and HEAD's flow is not yet a release candidate: the input
+ports' hold needs a margin or delay of its own, and setup a larger margin
+on the global routes now that the derates take away the estimate's
+pessimism.
 
 Open points
 -----------

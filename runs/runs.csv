@@ -46,3 +46,4 @@ global_route_c3_25,52f7c6c+,global route (as global_route_c3 with a hold margin 
 route_c3,52f7c6c+,detailed route of global_route_c3 (5 passes; extracted in the ECO stage; netlist fails structure and equivalence: scan outputs moved off their buffers),0.0126,0.000,0.0041,0,0,,68633
 global_route_c4,52f7c6c+,global route (as global_route_c3 with setup repaired after the last slew repair; 490 hold buffers),0.0241,0.000,0.0150,0,,,
 global_route_c5,52f7c6c+,global route (HEAD's tree and route stages; derates fitted on route_c3; hold margin 16 ps; 546 hold buffers),0.0233,0.000,0.0160,0,,,
+route_c5,bdbb899,detailed route of global_route_c5 (5 passes; extracted in the ECO stage; hold misses at FF on the head of scan chain 0; not finished),0.0098,0.000,-0.0009,0,0,,

@@ -85,11 +85,14 @@ Also closed: sign-off, and the releases in the table above.
 Open:
 - Release 1.1 (hold and clock-tree recovery) is under way and not signed
   off. The flow at HEAD differs from release 1.0.1's build commit in the
-  tree and route stages, and has been run only through global routing on
-  release_3's placement (run global_route_c5: 546 hold buffers against
-  13,515 on release_3, setup +23.3 ps at SS, hold +35.7 and +16.0 ps at SS
-  and FF on the global routes). What it changes, with the runs that judged
-  each step (runs/clock_tree.rst, runs/rc_correlation.rst):
+  tree and route stages. Run on release_3's placement (global_route_c5,
+  then route_c5 through detailed routing and the ECO stage) it has 546
+  hold buffers against 13,515 and about 68,700 cells against 81,635, but
+  misses hold at FF by 0.92 ps on the head of scan chain 0 (two west
+  inputs keep under 5 ps) and keeps only +9.8 ps of setup at SS extracted,
+  under the +20 ps kept; it is not a release candidate yet. What it
+  changes, with the runs that judged each step (runs/clock_tree.rst,
+  runs/rc_correlation.rst):
   - The clock arrivals of every clock pin were compared, estimate against
     extraction, at SS and FF on release_3. The global-route estimate puts
     every clk pin 42 to 80 ps late at SS, the plain registers' branch most.
