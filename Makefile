@@ -70,7 +70,7 @@ $(BUILD)/synth_units.rpt: $(BUILD)/.synth_units.stamp
 
 # floorplan, grid and placement
 $(BUILD)/.floorplan.stamp: $(BUILD)/synth.v $(BUILD)/synth_units.rpt FORCE
-	$(call content_stamp,$(BUILD)/synth.v constraints/func.sdc flow/floorplan.tcl flow/plan.tcl flow/libraries.tcl flow/wire_rc.tcl)
+	$(call content_stamp,$(BUILD)/synth.v constraints/func.sdc constraints/memory_derates.tcl constraints/memory_scale.tcl flow/floorplan.tcl flow/plan.tcl flow/libraries.tcl flow/wire_rc.tcl)
 
 $(BUILD)/floorplan.odb: $(BUILD)/.floorplan.stamp
 	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
@@ -82,13 +82,13 @@ $(BUILD)/pdn.odb: $(BUILD)/.pdn.stamp
 	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
 
 $(BUILD)/.global_place.stamp: $(BUILD)/pdn.odb FORCE
-	$(call content_stamp,$(BUILD)/pdn.odb constraints/func.sdc flow/global_place.tcl flow/scan.tcl flow/checks.tcl flow/plan.tcl flow/libraries.tcl flow/wire_rc.tcl)
+	$(call content_stamp,$(BUILD)/pdn.odb constraints/func.sdc constraints/memory_derates.tcl constraints/memory_scale.tcl flow/global_place.tcl flow/scan.tcl flow/checks.tcl flow/plan.tcl flow/libraries.tcl flow/wire_rc.tcl)
 
 $(BUILD)/global_place.odb: $(BUILD)/.global_place.stamp
 	$(call run_stage,global_place,$(OPENROAD) flow/global_place.tcl)
 
 $(BUILD)/.place.stamp: $(BUILD)/global_place.odb FORCE
-	$(call content_stamp,$(BUILD)/global_place.odb constraints/func.sdc flow/place.tcl flow/checks.tcl flow/plan.tcl flow/libraries.tcl flow/wire_rc.tcl)
+	$(call content_stamp,$(BUILD)/global_place.odb constraints/func.sdc constraints/memory_derates.tcl constraints/memory_scale.tcl flow/place.tcl flow/checks.tcl flow/plan.tcl flow/libraries.tcl flow/wire_rc.tcl)
 
 $(BUILD)/placed.odb: $(BUILD)/.place.stamp
 	$(call run_stage,place,$(OPENROAD) flow/place.tcl)

@@ -22,10 +22,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The memory macros have only a typical view, so they take twice the margin.
-set memory_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64 */fakeregfile_64x64}]
-set_timing_derate -early 0.90 -cell_delay $memory_cells
-set_timing_derate -late 1.10 -cell_delay $memory_cells
+# memory macros, scaled to the corner
+source [file join [file dirname [info script]] memory_derates.tcl]
 
 # port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

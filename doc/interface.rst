@@ -225,7 +225,8 @@ defaults are legal. For example ``W=4, S=2, G=0`` is legal (6), while
      - the core sees CTRL.enable set, or has begun a sequence whose last row
        has not left the east port, or still has a step in a stage or a beat in
        its output buffer. After a write that clears CTRL.enable, busy
-       therefore reads 1 until the core has seen the clear and finished.
+       therefore reads 1 until the core has seen the clear and finished. An
+       abandoned sequence counts until its steps have left the stages.
    * - 1
      - ``configuration_error``
      - the core found its own copy of the configuration illegal at a sequence
@@ -237,7 +238,8 @@ defaults are legal. For example ``W=4, S=2, G=0`` is legal (6), while
      - ``core_in_reset``
      - the core's reset is asserted
 
-STATUS is read through two-flop synchronizers, so it shows the core's state of
+Each bit follows the core's state within two ``clk`` cycles. STATUS is read
+through two-flop synchronizers, so it shows the core's state of
 up to three ``pclk`` cycles earlier, also in the first read after an APB
 reset. Busy 0 after a disable therefore means that the core is idle and will
 not start another sequence while enable stays clear. The two error bits are
@@ -322,7 +324,9 @@ A sequence begins when the core accepts beat 0 of Q(0). The core copies
 ``W``, ``S``, ``G`` and ``N`` while it is idle and sees CTRL.enable set, and
 keeps that copy until it is idle with enable clear. It accepts the beat only
 while it sees CTRL.enable set, its copy is legal and no abandoned sequence is
-still draining. Otherwise it holds the beat. While the beat is held the port
+still draining. Otherwise it holds the beat. Once these hold and its Q buffer
+is free, the core accepts the held beat within three ``clk`` cycles. While the
+beat is held the port
 takes at most one more beat into its input register, and ``s_axis_tready``
 then stays low until the core can accept the held beat. Clearing enable
 does not stop a sequence that has begun. The core finishes it, sends every row
@@ -371,14 +375,15 @@ The core raises a stream error and sets STATUS.stream_error when
 - a Q tile without ``s_axis_tuser[2]`` arrives where Q(0) is expected.
 
 The core then abandons the sequence in progress. Its steps in stages A and B
-are discarded, its steps in stage C finish and their rows are sent, no new
-step of it is issued, and its slots are freed once its steps have left the
-stages. The input takes and drops beats until beat 0 of a Q(0), which is a
-first beat with kind Q and ``s_axis_tuser[2]`` set. If the beat that raised the
-error is itself beat 0 of a Q(0), it is kept and starts the next sequence
-once the abandoned one has drained. An error raised where Q(0) is expected
-abandons nothing, because no sequence has begun. While the input drops beats
-it raises no further error.
+are discarded, its steps in stage C finish and their rows are sent, no new step
+of it is issued, and its slots and Q buffers are freed once its steps have left
+the stages. The input takes and drops beats until beat 0 of a Q(0), which is
+any beat with kind Q and ``s_axis_tuser[2]`` set, also one inside a tile that
+is being dropped. If the beat that raised the error is itself beat 0 of a Q(0),
+it is kept and starts the next sequence once the abandoned one has drained. An
+error raised where Q(0) is expected abandons nothing, because no sequence has
+begun. While the input drops beats it raises no further error. The error is
+raised when the tile's first beat is the oldest beat in the input register.
 
 Nothing waits for a tile of the abandoned sequence, so a damaged stream never
 hangs the engine. For example, if Q(3) arrives in place of V(2) and the stream
@@ -396,6 +401,8 @@ Resets
 ------
 
 Every flop has a synchronous reset, so both clocks must run during a reset.
+Outside a reset ``apb_pclk`` may stop between transfers, and the core runs on
+with the enable and configuration that it last saw.
 Each reset input passes a two-flop synchronizer in its own domain, so the
 block responds two to three cycles of that domain's clock after the input
 falls, and leaves reset two to three cycles after it rises. "In reset" below

@@ -225,13 +225,13 @@ Stream errors
    A stream error is raised, and ``STATUS.stream_error`` is set, when a tile's
    kind is not the expected one, when ``tuser[2]`` is set on a tile other than
    the expected Q(0), or when a Q tile without ``tuser[2]`` arrives where Q(0)
-   is expected. The damaged sequence is abandoned: its steps in stages A and
-   B are discarded, its steps in stage C finish, no new step of it is issued,
-   and its slots are freed once its steps have left the stages. The input then
-   drops beats until beat 0 of a Q(0); a Q(0) beat that itself raised the
-   error starts the next sequence. Only complete rows are sent east, so the
-   rows of the damaged sequence whose last step had not reached C are lost.
-   After a core reset the input also drops beats until beat 0 of a Q(0).
+   is expected. The damaged sequence is abandoned: its steps in stages A and B
+   are discarded, its steps in stage C finish, no new step of it is issued, and
+   its slots and Q buffers are freed once its steps have left the stages. The
+   input then drops beats until beat 0 of a Q(0); a Q(0) beat that itself
+   raised the error starts the next sequence. Only complete rows are sent east,
+   so the rows of the damaged sequence whose last step had not reached C are
+   lost. After a core reset the input also drops beats until beat 0 of a Q(0).
 
 Configuration and status
    The core copies the configuration fields while it is idle and sees

@@ -3,7 +3,8 @@
 # of its inputs changes.
 
 VIEWS := $(ROOT)/build/views
-BACKEND_COMMON := flow/libraries.tcl flow/wire_rc.tcl flow/corners.tcl flow/plan.tcl constraints/func.sdc
+BACKEND_COMMON := flow/libraries.tcl flow/wire_rc.tcl flow/corners.tcl flow/plan.tcl constraints/func.sdc \
+	constraints/memory_derates.tcl constraints/memory_scale.tcl
 
 .PHONY: cts route eco finish gds views
 
@@ -17,14 +18,14 @@ views: $(VIEWS)/blaj_bsa.lef $(VIEWS)/blaj_bsa_ss.lib $(VIEWS)/blaj_bsa_ss_min.l
 
 # clock trees, with setup and hold repair at both corners
 $(BUILD)/.cts.stamp: $(BUILD)/placed.odb FORCE
-	$(call content_stamp,$(BUILD)/placed.odb flow/cts.tcl flow/scan.tcl flow/scan_order.tcl $(BACKEND_COMMON))
+	$(call content_stamp,$(BUILD)/placed.odb flow/cts.tcl flow/hold.tcl $(BACKEND_COMMON))
 
 $(BUILD)/cts.odb: $(BUILD)/.cts.stamp
 	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
 
 # global and detailed routing
 $(BUILD)/.route.stamp: $(BUILD)/cts.odb FORCE
-	$(call content_stamp,$(BUILD)/cts.odb flow/route.tcl flow/clock_leaves.tcl flow/clock_derates.tcl flow/hold.tcl flow/shift_timing.tcl constraints/shift.sdc $(BACKEND_COMMON))
+	$(call content_stamp,$(BUILD)/cts.odb flow/route.tcl flow/clock_leaves.tcl flow/hold.tcl flow/shift_timing.tcl constraints/shift.sdc $(BACKEND_COMMON))
 
 # Detailed routing is most of the run, so it takes twelve threads; the
 # count is fixed, so that a run repeats.

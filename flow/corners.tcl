@@ -1,11 +1,12 @@
 # Slow and fast corners for the stages that repair and judge timing
 
 # read_timing_views reads one corner, so each Liberty file that it reads is
-# filed under the corner being loaded. The macros have one view, read twice.
+# filed under the corner being loaded, the memory macros' early and late views
+# too.
 define_corners ss ff
 foreach {corner kit_corner} {ss SS ff FF} {
   rename ::read_liberty ::read_liberty_any
-  proc ::read_liberty {file} "::read_liberty_any -corner $corner \$file"
+  proc ::read_liberty {args} "::read_liberty_any -corner $corner {*}\$args"
   read_timing_views $kit_corner
   rename ::read_liberty {}
   rename ::read_liberty_any ::read_liberty

@@ -1,4 +1,4 @@
-# Clock trees of blaj_bsa, with setup repair at SS and FF
+# Clock trees of blaj_bsa, with setup and hold repair at SS and FF
 
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] plan.tcl]
@@ -108,14 +108,17 @@ foreach iterm $macro_clocks {
 }
 puts "macro clock pins set aside: [llength $macro_clocks]"
 
-# The registers that no clock gate drives go behind cluster buffers of at
-# most 80 registers, which the tree reaches as it reaches the clock gates, so
-# that their subtrees are as deep as the gated ones. On one branch from the
-# root (release_3) their own tree was the deepest, every gate's group was
-# delayed to it, and the 268 delay stages took 0.849 of the 2.540 mW of idle
-# cell power.
+# The registers that no clock gate drives hang on a branch of their own from
+# the root. Their leaf nets are the tree's, so they need about 200 ps more
+# delay than the registers behind a gate. On the shared tree that delay went
+# in as a chain for each leaf, 620 buffers in all that run at idle too, and
+# gave 1.55 of the 3.35 mW of idle cell power on the routed database of
+# 341f504. On a branch of its own, the balance below puts the delay that all
+# of them need in once, after the branch's buffer.
 set clk_net [[$block findBTerm clk] getNet]
 set plain {}
+set sum_x 0
+set sum_y 0
 foreach iterm [$clk_net getITerms] {
   if {![$iterm isInputSignal]} {
     continue
@@ -124,49 +127,24 @@ foreach iterm [$clk_net getITerms] {
   if {[$master isBlock] || [string match ICG* [$master getName]]} {
     continue
   }
+  lappend plain $iterm
   lassign [$iterm getAvgXY] found x y
-  lappend plain [list $iterm $x $y]
+  incr sum_x $x
+  incr sum_y $y
 }
-
-# clusters in columns by x, each column cut by y
-set cluster_count [expr {([llength $plain] + 79) / 80}]
-set columns [expr {int(ceil(sqrt($cluster_count)))}]
-set per_column [expr {([llength $plain] + $columns - 1) / $columns}]
-set clusters {}
-set by_x [lsort -integer -index 1 $plain]
-for {set column 0} {$column < $columns} {incr column} {
-  set members [lsort -integer -index 2 [lrange $by_x [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
-  set rows [expr {([llength $members] + 79) / 80}]
-  set per_row [expr {([llength $members] + $rows - 1) / $rows}]
-  for {set row 0} {$row < $rows} {incr row} {
-    lappend clusters [lrange $members [expr {$row * $per_row}] [expr {($row + 1) * $per_row - 1}]]
-  }
+set branch [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] clkbuf_plain]
+set branch_net [odb::dbNet_create $block clk_plain]
+$branch_net setSigType CLOCK
+[$branch findITerm A] connect $clk_net
+[$branch findITerm Y] connect $branch_net
+foreach iterm $plain {
+  $iterm disconnect
+  $iterm connect $branch_net
 }
-
-set branch_nets {}
-foreach cluster $clusters {
-  set index [llength $branch_nets]
-  set branch [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_R] clkbuf_plain_$index]
-  set branch_net [odb::dbNet_create $block clk_plain_$index]
-  $branch_net setSigType CLOCK
-  [$branch findITerm A] connect $clk_net
-  [$branch findITerm Y] connect $branch_net
-  set sum_x 0
-  set sum_y 0
-  foreach member $cluster {
-    lassign $member iterm x y
-    $iterm disconnect
-    $iterm connect $branch_net
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set width [[$branch getMaster] getWidth]
-  $branch setLocation [expr {$sum_x / [llength $cluster] - $width / 2}] [expr {$sum_y / [llength $cluster]}]
-  $branch setPlacementStatus PLACED
-  lappend branch_nets $branch_net
-}
+$branch setLocation [expr {$sum_x / [llength $plain]}] [expr {$sum_y / [llength $plain]}]
+$branch setPlacementStatus PLACED
 detailed_placement
-puts "registers without a gate: [llength $plain], in [llength $clusters] clusters of [join [lmap cluster $clusters {llength $cluster}] {, }]"
+puts "registers on a branch of their own: [llength $plain]"
 
 # trees for clk and pclk
 # The tree is built to the clock gates' inputs as to registers, and the
@@ -387,12 +365,12 @@ puts [format "clock balance: group means %.1f to %.1f ps at SS, median %.1f" [li
 # delay chain. The macro is then clocked ahead of the registers by about the
 # depth of a gated subtree, which its 50 ps hold needs and its read paths
 # can use. The buffer keeps the pin's 25 fF off the leaf net, whose other
-# loads are balanced already. The nets behind the plain registers' cluster
-# buffers are left out: a macro hung on the plain registers' branch was
-# clocked 120 ps after the registers, and hold repair at its inputs took
-# 1,500 more buffers.
+# loads are balanced already. The branch of the plain registers carries
+# their whole delay, so its nets are left out: a macro hung there was clocked
+# 120 ps after the registers, and hold repair at its inputs took 1,500 more
+# buffers.
 set plain_nets [dict create]
-set queue $branch_nets
+set queue [list $branch_net]
 while {[llength $queue]} {
   set net [lindex $queue 0]
   set queue [lrange $queue 1 end]
@@ -439,10 +417,6 @@ dict for {macro pins} $macro_pins {
 
 detailed_placement
 
-source [file join [file dirname [info script]] scan.tcl]
-source [file join [file dirname [info script]] scan_order.tcl]
-restitch_scan_chains $block 7
-
 # Port budgets now count from the tree's mean arrival.
 set ::clock_tree_built 1
 read_sdc [file join $root_dir constraints func.sdc]
@@ -456,12 +430,13 @@ foreach cell [get_cells -hierarchical *] {
   }
 }
 
-# Setup at both corners. Hold is repaired once, on the global routes with
-# the clock derates fitted on extraction (route.tcl). Buffers put in here, on
-# placement parasitics, would be judged again there, and no repair takes one
-# out: release_3 had 4,400 from this stage.
+# setup, then hold, at both corners
+source [file join [file dirname [info script]] hold.tcl]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_hold_passes 10
 detailed_placement
+estimate_parasitics -placement
+hold_endpoint_buffers 10 {} {detailed_placement; estimate_parasitics -placement}
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -27,12 +27,11 @@ proc hold_shortfalls {margin} {
   return [list $ends $total]
 }
 
-# The resizer's hold repair, a hundred passes at a time while they gain,
-# keeping 20 ps of setup.
+# The resizer's hold repair, a hundred passes at a time while they gain.
 proc repair_hold_passes {margin} {
   set short [lindex [hold_shortfalls $margin] 1]
   for {set step 0} {$step < 50 && $short > 0.0} {incr step} {
-    repair_timing -hold -hold_margin $margin -setup_margin 20 -max_passes 100
+    repair_timing -hold -hold_margin $margin -max_passes 100
     set now [lindex [hold_shortfalls $margin] 1]
     puts [format "hold repair step %d: shortfall under a %.0f ps margin %.1f ps, was %.1f ps" \
       $step $margin $now $short]

@@ -25,10 +25,6 @@ source [file join [file dirname [info script]] hold.tcl]
 place_clock_leaves $block 10.0 50.0 40.0
 detailed_placement
 
-# The clock tree's delays as extracted, by derates on its cells and nets
-# fitted on a routed database (runs/rc_correlation.rst)
-source [file join [file dirname [info script]] clock_derates.tcl]
-
 # Signals on M2 to M7 and clocks on M4 to M7, as set_routing_estimates has
 # them. M2 and M3 carry the pin access of dense rows, so they give up more
 # of their tracks than the upper layers.
@@ -83,15 +79,15 @@ close $report
 # calibration on route_3 gives (runs/rc_correlation.rst): extraction read
 # up to 1.38 times the calibrated slew and 1.44 times the load, so slew and
 # capacitance keep 35% and 38% in hand, and no pin ends within a tenth of its
-# limit. With the clock derates, the 3,945 endpoints under 25 ps at FF on
-# route_c3 lost at most 9.3 ps from global route to extraction (99.9% of
-# them under 8.1 ps), and those at SS none over 5 ps, so hold keeps 16 ps at
-# SS and FF together for 5 ps in the end (runs/clock_tree.rst). Setup keeps
-# 20 ps, since the worst endpoint of route_3 lost 11.6 ps. Then the changed
-# nets are routed again.
+# limit. Hold lost up to 16 ps at a register from global route to
+# extraction on route_3, and on release_1, repaired with 16 ps, two
+# endpoints at SS lost at least 23.2 and 18.4 ps and one at FF at least
+# 16.4 ps (runs/release.rst), so hold keeps 25 ps at SS and FF together.
+# Setup keeps 20 ps, since the worst endpoint lost 11.6 ps. Then the
+# changed nets are routed again.
 set slew_margin 35
 set cap_margin 38
-set hold_margin 16
+set hold_margin 25
 
 # The clock gates are dont-touch from the tree stage; their enable nets can
 # only be buffered with that lifted, and it is set again after the repair.
@@ -134,15 +130,6 @@ global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
-estimate_parasitics -global_routing
-
-# The slew repairs after the hold passes buffer long nets again and can take
-# setup under its margin (route_c3: 23.9 ps after the setup repair, 13.3 ps
-# after the last slew repair), so setup is repaired once more.
-global_route -start_incremental
-repair_timing -setup -setup_margin 20 -repair_tns 100
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing

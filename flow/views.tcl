@@ -152,6 +152,8 @@ set channel [open [file join $root_dir constraints func.sdc]]
 set constraints [read $channel]
 close $channel
 regsub -all -line {^(set_driving_cell|set_load) .*$} $constraints {} constraints
+# The copy is read from elsewhere, so its own path names the original's.
+regsub -all {\[info script\]} $constraints "{[file join $root_dir constraints func.sdc]}" constraints
 set channel [file tempfile model_sdc]
 puts -nonewline $channel $constraints
 close $channel

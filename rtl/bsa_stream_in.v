@@ -4,8 +4,9 @@
 // Beat 0 of each tile is checked against the expected kind and sequence
 // position, and a good tile waits for its target, then writes K and V beats
 // into their bank (yielding to any read of that bank) and Q beats as two Q
-// buffer words. After a reset or a stream error, whole tiles are dropped until
-// beat 0 of a Q(0), which also needs seq_ok to start a sequence.
+// buffer words. After a reset or a stream error, beats are dropped one at a
+// time, each examined as a possible beat 0, until a beat of kind Q with
+// tuser[2] set, which also needs seq_ok to start a sequence.
 module bsa_stream_in (
   input  wire         clk,
   input  wire         rst,
@@ -127,7 +128,6 @@ module bsa_stream_in (
   // Framing state
   reg        checking;
   reg        in_tile;
-  reg        writing;
   reg [1:0]  kind;
   reg [6:0]  beat;
   reg        q_high;
@@ -157,8 +157,8 @@ module bsa_stream_in (
   wire body = main_valid && in_tile;
   wire overflow = beat[6];
   wire bank_read = (kind == KIND_K) ? kb_rd_en[slot[0]] : vb_rd_en[slot[0]];
-  wire write_beat = body && writing && !overflow && (kind == KIND_Q || !bank_read);
-  wire beat_done = body && (!writing || overflow || (kind == KIND_Q ? q_high : !bank_read));
+  wire write_beat = body && !overflow && (kind == KIND_Q || !bank_read);
+  wire beat_done = body && (overflow || (kind == KIND_Q ? q_high : !bank_read));
   wire tile_end = beat_done && main_last;
 
   assign pop = drop_head || beat_done;
@@ -167,7 +167,6 @@ module bsa_stream_in (
     if (rst) begin
       checking <= 1'b0;
       in_tile <= 1'b0;
-      writing <= 1'b0;
       kind <= KIND_Q;
       beat <= 7'd0;
       q_high <= 1'b0;
@@ -185,13 +184,12 @@ module bsa_stream_in (
     end else begin
       seq_start <= start_seq;
       stream_err <= raise;
-      tile_done <= tile_end && writing;
+      tile_done <= tile_end;
 
       // sequence start on beat 0 of a Q(0)
       if (start_seq) begin
         checking <= 1'b1;
         in_tile <= 1'b1;
-        writing <= 1'b1;
         kind <= KIND_Q;
         beat <= 7'd0;
         q_high <= 1'b0;
@@ -205,7 +203,6 @@ module bsa_stream_in (
       // next tile of the sequence
       if (begin_tile) begin
         in_tile <= 1'b1;
-        writing <= 1'b1;
         kind <= expect_kind;
         beat <= 7'd0;
         q_high <= 1'b0;
@@ -217,22 +214,16 @@ module bsa_stream_in (
       if (raise)
         checking <= 1'b0;
 
-      // dropped tile, framed by tlast
-      if (drop_head) begin
-        in_tile <= !main_last;
-        writing <= 1'b0;
-      end
-
       // written beats, past beat 63 dropped
       if (write_beat && kind == KIND_Q)
         q_high <= !q_high;
-      if (beat_done && writing && !overflow)
+      if (beat_done && !overflow)
         beat <= beat + 7'd1;
 
       if (tile_end)
         in_tile <= 1'b0;
 
-      if (tile_end && writing) begin
+      if (tile_end) begin
         tile_kind <= kind;
         tile_last <= expect_last;
         if (kind == KIND_Q) begin
