@@ -22,9 +22,9 @@ if {[info exists ::memory_views_scaled] && $::memory_views_scaled} {
   set memory_ratios {delay 1.0 setup 1.0 hold 1.0}
 } else {
   set memory_corners {}
-  foreach corner {SS TT FF} {
-    if {[llength [get_libs -quiet *_${corner}_*]]} {
-      lappend memory_corners $corner
+  foreach memory_corner {SS TT FF} {
+    if {[llength [get_libs -quiet *_${memory_corner}_*]]} {
+      lappend memory_corners $memory_corner
     }
   }
   if {[llength $memory_corners] != 1} {
