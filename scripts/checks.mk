@@ -49,9 +49,9 @@ echo "$$verdict $(1): $$lines" | tee $(CHECKS)/$(1).txt; \
 test $$verdict = PASS
 endef
 
-.PHONY: checks power latency slvt scan_shift xcheck view_check clock_insertion
+.PHONY: checks power latency slvt scan_shift xcheck view_check clock_insertion memory_views
 
-CHECK_NAMES := power latency slvt scan_shift xcheck view_check clock_insertion
+CHECK_NAMES := power latency slvt scan_shift xcheck view_check clock_insertion memory_views
 
 checks:
 	@status=0; \
@@ -135,6 +135,31 @@ clock_insertion:
 	@$(foreach corner,$(CLOCK_CORNERS),$(OPENROAD_ENV) CORNER=$(corner) CHECKS=$(CHECKS) ODB=$(ODB) SPEF=$(SPEF_$(corner)) \
 	  openroad -no_init -threads $(CHECK_JOBS) -exit scripts/clock_insertion.tcl > $(CHECKS)/clock_insertion_$(corner).log 2>&1;) true
 	@$(call join_parts,clock_insertion,$(CLOCK_CORNERS))
+
+# The flow's scaled memory views against the kit's view with the corner
+# derates, as sign-off reads the macros; KIT_LIB_DIR can point at other views
+KIT_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+memory_views:
+	@rm -f $(CHECKS)/memory_views*.txt
+	@mkdir -p $(CHECKS)
+	@$(foreach corner,SS FF,$(foreach side,kit flow,$(OPENROAD_ENV) SIDE=$(side) CORNER=$(corner) CHECKS=$(CHECKS) \
+	  KIT_LIB_DIR=$(KIT_LIB_DIR) openroad -no_init -threads 1 -exit scripts/memory_views.tcl \
+	  > $(CHECKS)/memory_views_$(side)_$(corner).log 2>&1;)) true
+	@SIDE=compare CHECKS=$(CHECKS) openroad -no_init -threads 1 -exit scripts/memory_views.tcl > $(CHECKS)/memory_views.log 2>&1; \
+	  cat $(CHECKS)/memory_views.txt 2>/dev/null || echo "FAIL memory_views: no result, see $(CHECKS)/memory_views.log" | tee $(CHECKS)/memory_views.txt; \
+	  grep -q '^PASS' $(CHECKS)/memory_views.txt
+
+# Worst setup and hold slack at the memory macros' pins, a report beside the
+# sign-off's slack check, in both modes at SS and FF
+.PHONY: memory_slack
+memory_slack:
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/memory_slack.txt
+	@set -e; $(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS),$(OPENROAD_ENV) MODE=$(mode) CORNER=$(corner) \
+	  ODB=$(ODB) SPEF=$(SPEF_$(corner)) openroad -no_init -threads $(CHECK_JOBS) -exit scripts/memory_slack.tcl \
+	  > $(CHECKS)/memory_slack_$(mode)_$(corner).log 2>&1 || { echo "memory_slack: $(mode) $(corner) did not finish, see $(CHECKS)/memory_slack_$(mode)_$(corner).log"; exit 1; }; \
+	  grep -A4 '^memory_slack ' $(CHECKS)/memory_slack_$(mode)_$(corner).log >> $(CHECKS)/memory_slack.txt;)) true
+	@cat $(CHECKS)/memory_slack.txt
 
 # Each check, the floorplan and model checks too, made to fail on a bad input
 .PHONY: negative_checks

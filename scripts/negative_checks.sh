@@ -378,9 +378,26 @@ clock_insertion() {
     '^FAIL clock_insertion: ss: .*missing\.spef not found'
 }
 
+memory_views() {
+  local work=$negative/memory_views start
+  mkdir -p "$work/kit"
+  local kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+  # the kit's 256x128 view with a read 12 ps slower
+  { cp "$kit"/fakeregfile_128x64.lib "$kit"/fakeregfile_64x64.lib "$work/kit/" \
+    && sed 's/"0.218, 0.218"/"0.230, 0.230"/' "$kit/fakeram_256x128.lib" > "$work/kit/fakeram_256x128.lib" \
+    && grep -q '"0.230, 0.230"' "$work/kit/fakeram_256x128.lib"; } > "$work/prepare.log" 2>&1 \
+    || { cannot_run memory_views "see $work/prepare.log"; return; }
+
+  start=$(date +%s)
+  timeout "$limit" make --no-print-directory -f scripts/checks.mk memory_views CHECKS="$work" \
+    KIT_LIB_DIR="$root/$work/kit" > "$work/run.log" 2>&1
+  judge memory_views $(( $(date +%s) - start )) "$(cat "$work/memory_views.txt" 2>/dev/null)" \
+    '^FAIL memory_views: [0-9]+ of [0-9]+ figures differ .*u_fakeram_256x128/rd_out\[0\]'
+}
+
 # every case, or those named on the command line
 for case in ${*:-check_numbers gen_cases check_floorplan slvt xcheck scan_shift latency power \
-  view_check_lef view_check_liberty view_check_earliest clock_insertion}; do
+  view_check_lef view_check_liberty view_check_earliest clock_insertion memory_views}; do
   if declare -F "$case" > /dev/null; then
     $case
   else
