@@ -82,6 +82,7 @@
       "+test=framing",
       "+test=apb",
       "+test=resets",
+      "+test=resync",
       "+test=late"
     ]
   },

@@ -7,7 +7,9 @@ recomputed its budgets and reported only faults that they could show, each
 with a failing case (rows 1 to 13). A second review of the plan found the
 cases in rows 14 to 19. Every row was fixed in the plan or in the
 specification (*Blaj-BSA specification*), and the last column names the bench
-run or flow run that covers it.
+run or flow run that covers it. Row 20 was found later in the input unit's
+RTL, which dropped whole tiles where the specification drops single beats, and
+was fixed there.
 
 .. list-table::
    :header-rows: 1
@@ -195,6 +197,21 @@ run or flow run that covers it.
      - ``m_axis_tlast`` marks beat 15 of every row and ``m_axis_tuser[0]``
        beat 0 of the first row of a sequence.
      - the beat checks of every run
+   * - 20
+     - After a core reset or a stream error the input dropped a beat that was
+       not Q(0) as beat 0 of a tile, and every beat up to the next ``tlast``
+       with it, unexamined. A core reset 12 beats into Q(0) held beat 12 on
+       the port, and the next sequence's Q(0) fell inside the dropped span, so
+       that whole sequence was lost with no stream error. Five stray beats
+       after a core reset, or 10 beats of a V tile where Q(0) was expected,
+       lost the next sequence in the same way.
+     - high
+     - Every beat that the input drops is examined on its own, so a beat of
+       kind Q with ``s_axis_tuser[2]`` set starts a sequence wherever it
+       falls.
+     - resync (core reset in Q(0), core reset and stray beats, part of a V
+       tile), each followed by a clean sequence against the model and a
+       check of ``STATUS.stream_error``
 
 Two risks were raised without a failing case. Cycle 1 of the latency budget
 (fakeram clock-to-output plus the lane products) and a one-cycle FP32

@@ -148,11 +148,12 @@ def tile_from_words(kind, words):
     return tile
 
 
-def tile_beats(kind, words, first_of_sequence=False, last_beat=None, tuser_start=None):
+def tile_beats(kind, words, first_of_sequence=False, last_beat=None, tuser_start=None, ends=True):
     """West beats (tdata, tlast, tuser) of a tile.
 
     last_beat moves tlast (a short or long tile, long ones padded with the data
-    words given beyond 64), and tuser_start forces tuser[2] on beat 0."""
+    words given beyond 64), tuser_start forces tuser[2] on beat 0, and with
+    ends False the tile is broken off after last_beat with no tlast."""
     if last_beat is None:
         last_beat = BEATS_PER_TILE - 1
     if tuser_start is None:
@@ -160,7 +161,7 @@ def tile_beats(kind, words, first_of_sequence=False, last_beat=None, tuser_start
     beats = []
     for t in range(last_beat + 1):
         tuser = kind | (4 if (t == 0 and tuser_start) else 0)
-        beats.append((words[t], 1 if t == last_beat else 0, tuser))
+        beats.append((words[t], 1 if (ends and t == last_beat) else 0, tuser))
     return beats
 
 
@@ -214,57 +215,70 @@ class Sequence:
                       for b in range(blocks)] for kind in (KIND_Q, KIND_K, KIND_V))
 
 
-def split_tiles(beats):
-    """Cut the west beats into tiles by tlast as (index of beat 0, beats); a trailing partial tile is kept."""
-    tiles = []
-    start = 0
-    for index, (_, tlast, _) in enumerate(beats):
-        if tlast:
-            tiles.append((start, beats[start:index + 1]))
-            start = index + 1
-    if start < len(beats):
-        tiles.append((start, beats[start:]))
-    return tiles
+def tile_end(beats, start, resets):
+    """Index past the last beat of the tile whose beat 0 is at start.
+
+    The tile ends at its tlast, at a core reset or at the end of the beats."""
+    end = start
+    while end < len(beats):
+        end += 1
+        if beats[end - 1][1] or end in resets:
+            break
+    return end
 
 
-def parse_stream(beats, configs):
+def parse_stream(beats, configs, resets=()):
     """Split west beats into sequences; configs gives (W, S, G, N) for each sequence start in turn.
 
-    Returns (sequences, stream error count)."""
+    resets holds the indices of beats taken first after a core reset. A reset
+    abandons the sequence in progress without a stream error, and the input
+    then drops beats until a Q(0). Returns (sequences, stream error count)."""
+    resets = set(resets)
     sequences = []
     errors = 0
     current = None
     dropping = True
     config_iter = iter(configs)
+    position = 0
 
-    for start, tile in split_tiles(beats):
-        _, _, tuser = tile[0]
+    while position < len(beats):
+        if position in resets:
+            current = None
+            dropping = True
+        _, _, tuser = beats[position]
         kind = tuser & 3
         is_q0 = kind == KIND_Q and bool(tuser & 4)
 
         # checks against the expected tile
         if current is not None:
-            expected_ok = kind == current.expect_kind and not (tuser & 4)
-            if expected_ok:
-                current.accept(kind, tile)
+            if kind == current.expect_kind and not (tuser & 4):
+                end = tile_end(beats, position, resets)
+                current.accept(kind, beats[position:end])
                 if current.complete:
                     current = None
+                position = end
                 continue
             current.stream_error = True
             errors += 1
             current = None
-            dropping = not is_q0
+            dropping = True
         elif not dropping and not is_q0:
             errors += 1
             dropping = True
 
+        # While dropping, every beat is examined as a possible beat 0 of Q(0).
+        if not is_q0:
+            position += 1
+            continue
+
         # sequence start on beat 0 of a Q(0)
-        if is_q0:
-            config = next(config_iter)
-            current = Sequence(config, start)
-            sequences.append(current)
-            dropping = False
-            current.accept(KIND_Q, tile)
+        config = next(config_iter)
+        current = Sequence(config, position)
+        sequences.append(current)
+        dropping = False
+        end = tile_end(beats, position, resets)
+        current.accept(KIND_Q, beats[position:end])
+        position = end
     return sequences, errors
 
 

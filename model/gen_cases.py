@@ -28,6 +28,11 @@ FLAG_RECONFIGURE = 2
 E4M3_NAN = 0x7F
 E4M3_ONE = 0x38
 
+# Beat of Q(0) on the port when s_axis_tready falls in the resync run. The
+# bench asserts rst_n once 10 beats are taken, and two more are taken while
+# the reset passes its synchronizer.
+RESYNC_HELD_BEAT = 12
+
 
 # Random data
 
@@ -118,8 +123,16 @@ def score_step_probe(q_tiles, k_tiles, block, offset):
 # Tiles on the stream
 
 def tile_record(kind, tile, first=False):
-    """A tile as sent: kind, data words, tuser[2] on beat 0, index of the tlast beat."""
-    return {"kind": kind, "words": model.tile_words(kind, tile), "first": first, "last": 63}
+    """A tile as sent: kind, data words, tuser[2] on beat 0, index of the last beat and its tlast."""
+    return {"kind": kind, "words": model.tile_words(kind, tile), "first": first, "last": 63, "ends": True}
+
+
+def broken_tile(kind, tile, beats, first=False):
+    """The first beats of a tile, broken off with no tlast."""
+    record = tile_record(kind, tile, first)
+    record["last"] = beats - 1
+    record["ends"] = False
+    return record
 
 
 def sequence_records(tiles, blocks=None):
@@ -140,7 +153,8 @@ def records_beats(records):
     beats = []
     for record in records:
         beats.extend(model.tile_beats(record["kind"], record["words"],
-                                      last_beat=record["last"], tuser_start=record["first"]))
+                                      last_beat=record["last"], tuser_start=record["first"],
+                                      ends=record["ends"]))
     return beats
 
 
@@ -152,7 +166,7 @@ def random_words(rng, count):
 # Cases
 
 class Case:
-    """Stream, sequence configurations and reconfigure flags of one bench run."""
+    """Stream, sequence configurations, reconfigure flags and core resets of one bench run."""
 
     def __init__(self, name):
         self.name = name
@@ -161,6 +175,7 @@ class Case:
         self.configs = []
         self.reconfigure = []
         self.expect_damaged = []
+        self.resets = []
 
     def add(self, config, records, reconfigure=None, damaged=False):
         """Append the records of one sequence start as the input unit will see it."""
@@ -170,6 +185,14 @@ class Case:
         self.configs.append(config)
         self.reconfigure.append(reconfigure)
         self.expect_damaged.append(damaged)
+
+    def drop(self, records):
+        """Append tiles that start no sequence."""
+        self.records.extend(records)
+
+    def core_reset(self, held=0):
+        """Mark a core reset after the beats so far; the last held of them are taken after it."""
+        self.resets.append(len(records_beats(self.records)) - held)
 
     def clean(self, config, count=1, reconfigure=None):
         """Append complete random sequences."""
@@ -310,8 +333,32 @@ def case_late():
     return case
 
 
+def case_resync():
+    case = Case("resync")
+    config = (1, 1, 0, 2)
+    short_config = (1, 1, 0, 1)
+
+    # (a) core reset in Q(0): the beat on the port when s_axis_tready falls is
+    # held through the reset, taken after it and dropped
+    q_tile = random_sequence(case.rng, 1)[0][0]
+    case.add(config, [broken_tile(KIND_Q, q_tile, RESYNC_HELD_BEAT + 1, first=True)], damaged=True)
+    case.core_reset(held=1)
+    case.clean(config)
+
+    # (b) core reset between sequences, then five stray K beats
+    case.core_reset()
+    case.drop([broken_tile(KIND_K, random_sequence(case.rng, 1)[1][0], 5)])
+    case.clean(config)
+
+    # (c) part of a V tile where Q(0) is expected raises a stream error
+    case.clean(short_config)
+    case.drop([broken_tile(KIND_V, random_sequence(case.rng, 1)[2][0], 10)])
+    case.clean(short_config)
+    return case
+
+
 CASES = (case_workload, case_idle, case_quarter, case_masks, case_backpressure, case_backtoback,
-         case_nan, case_framing, case_apb, case_resets, case_late)
+         case_nan, case_framing, case_apb, case_resets, case_late, case_resync)
 
 
 # Output files
@@ -325,7 +372,7 @@ def config_word(config):
 def build(case):
     """Stream, expected beats and meta lines of a case, checked against the intended damage."""
     beats = records_beats(case.records)
-    sequences, _ = model.parse_stream(beats, case.configs)
+    sequences, _ = model.parse_stream(beats, case.configs, case.resets)
     if [s.config for s in sequences] != case.configs:
         raise RuntimeError(f"{case.name}: sequence starts differ from the case")
     damaged = [s.damaged for s in sequences]
@@ -345,7 +392,9 @@ def build(case):
 
     stream_lines = [f"{(tuser << 129) | (tlast << 128) | data:033x}" for data, tlast, tuser in beats]
     expect_lines = [f"{(tuser << 65) | (tlast << 64) | data:017x}" for data, tlast, tuser in expect]
-    meta_lines = [f"{value:08x}" for value in [len(beats), len(expect), len(sequences), pairs] + table]
+    # core resets, listed only in a case that has them
+    resets = [len(case.resets)] + case.resets if case.resets else []
+    meta_lines = [f"{value:08x}" for value in [len(beats), len(expect), len(sequences), pairs] + table + resets]
     summary = {"beats": len(beats), "expect": len(expect), "sequences": len(sequences),
                "pairs": pairs, "rows": [s.row_bound() for s in sequences], "damaged": damaged}
     return {"stream.hex": stream_lines, "expect.hex": expect_lines, "meta.hex": meta_lines}, summary
