@@ -9,7 +9,8 @@ cases in rows 14 to 19. Every row was fixed in the plan or in the
 specification (*Blaj-BSA specification*), and the last column names the bench
 run or flow run that covers it. Row 20 was found later in the input unit's
 RTL, which dropped whole tiles where the specification drops single beats, and
-was fixed there.
+was fixed there. Row 21 came from the sign-off command's RTL check on a
+layout, and was fixed in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -212,6 +213,18 @@ was fixed there.
      - resync (core reset in Q(0), core reset and stray beats, part of a V
        tile), each followed by a clean sequence against the model and a
        check of ``STATUS.stream_error``
+   * - 21
+     - The accumulator's write mask came from two registers loaded with one
+       tag bit and its inverse. Synthesis keeps one flip-flop and an
+       inverter, and the sign-off command's RTL check cannot pair the other
+       register with it: it reports the mask's upper 32 bits as differing
+       from the RTL, on run release_5 and on the synthesized netlist of
+       release 1.0.1 alike.
+     - low
+     - One register holds the tag bit, and the mask's lower half is its
+       inverse, so the RTL has the flip-flop that the netlist has.
+     - the sign-off command's RTL check (passes on the synthesized netlist
+       of the change)
 
 Two risks were raised without a failing case. Cycle 1 of the latency budget
 (fakeram clock-to-output plus the lane products) and a one-cycle FP32

@@ -506,10 +506,10 @@ state into the ``pclk`` domain, each through its own synchronizer.
 RTL freeze
 ----------
 
-The RTL was frozen at its state of commit 60dc264. Since then one change has
-been made under the rules below: the input unit's drop rule (commit d245fac,
-design review row 20), which the layout of release 1.0.2 and its figures come
-from. From the freeze on:
+The RTL was frozen at its state of commit 60dc264. Since then two changes
+have been made under the rules below: the input unit's drop rule (commit
+d245fac, design review row 20) and the accumulator's write mask from one
+register (design review row 21). From the freeze on:
 
 - a change to ``rtl/`` needs a reason from a sign-off report, a row of the
   design review or a failing test, named in the commit message and in the

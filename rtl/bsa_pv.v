@@ -618,7 +618,6 @@ module bsa_pv (
 
   reg [31:0] result;
   reg        write_high;
-  reg        write_low;
 
   always @(posedge result_clk) begin
     if (normalize_nan)
@@ -629,7 +628,6 @@ module bsa_pv (
       result <= {normalize_sign, biased[7:0], rounded[22:0]};
     acc_waddr <= {normalize_tag[T_HALF], normalize_tag[T_COLUMN+1 +: 5]};
     write_high <= normalize_tag[T_COLUMN];
-    write_low <= ~normalize_tag[T_COLUMN];
     result_tag <= normalize_tag;
   end
 
@@ -653,7 +651,7 @@ module bsa_pv (
   end
 
   assign acc_wdata = {result, result};
-  assign acc_wmask = {{32{write_high}}, {32{write_low}}};
+  assign acc_wmask = {{32{write_high}}, {32{~write_high}}};
 
   assign pv_valid = result_valid;
   assign pv_col = result_tag[T_COLUMN +: 6];
