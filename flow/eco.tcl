@@ -23,12 +23,6 @@ read_db [file join $stage_dir routed.odb]
 set block [ord::get_db_block]
 
 source [file join $flow_dir corners.tcl]
-set sta_input_port_default_clock 1
-set ::clock_tree_built 1
-read_sdc [file join $root_dir constraints func.sdc]
-
-set_routing_estimates
-set_dont_use $dont_use_cells
 
 # Slew is judged against nine tenths of the kit's 320 ps limit, so that no
 # pin of the extraction sits within a tenth of it.
@@ -67,9 +61,17 @@ proc report_timing_line {report title} {
   }
 }
 
+# The SDC is read once the parasitics are in: its port budgets count from a
+# reference register that it picks at the mean clock arrival, and picked on
+# a tree without wires that register is up to 12 ps early (release_5).
 set report_file [file join $stage_dir eco.rpt]
 set report [open $report_file w]
 extract [file join $stage_dir routed.odb] [file join $stage_dir eco_routed.spef]
+set sta_input_port_default_clock 1
+set ::clock_tree_built 1
+read_sdc [file join $root_dir constraints func.sdc]
+set_routing_estimates
+set_dont_use $dont_use_cells
 report_timing_line $report "routed"
 puts $report "routed: [electrical_shares]"
 

@@ -8,10 +8,13 @@ source [file join [file dirname [info script]] plan.tcl]
 
 read_timing_views [string toupper $::env(HOLD_CORNER)]
 read_db $::env(HOLD_ODB)
+read_spef $::env(HOLD_SPEF)
+
+# The SDC comes after the parasitics, since its port budgets count from a
+# reference register picked at the mean clock arrival.
 set sta_input_port_default_clock 1
 set ::clock_tree_built 1
 read_sdc [file join $root_dir constraints $::env(HOLD_MODE).sdc]
-read_spef $::env(HOLD_SPEF)
 
 set channel [open $::env(HOLD_OUT) w]
 foreach path [find_timing_paths -path_delay min -slack_max $::env(HOLD_MARGIN) \

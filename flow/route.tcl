@@ -12,9 +12,6 @@ read_db [file join $stage_dir cts.odb]
 set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] corners.tcl]
-set sta_input_port_default_clock 1
-set ::clock_tree_built 1
-read_sdc [file join $root_dir constraints func.sdc]
 set_routing_estimates
 set_dont_use $dont_use_cells
 
@@ -39,8 +36,14 @@ if {[catch {global_route -congestion_iterations 100 -congestion_report_file $con
   exit 1
 }
 
-# timing on global-route parasitics
+# Timing on global-route parasitics. The SDC is read once they are in: its
+# port budgets count from a reference register that it picks at the mean
+# clock arrival, and picked on a tree without wires that register was up to
+# 12 ps early (release_5).
 estimate_parasitics -global_routing
+set sta_input_port_default_clock 1
+set ::clock_tree_built 1
+read_sdc [file join $root_dir constraints func.sdc]
 set report_file [file join $stage_dir route.rpt]
 set report [open $report_file w]
 puts $report "global route, functional mode, parasitics from the global routes"

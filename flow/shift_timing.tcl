@@ -8,9 +8,6 @@ source [file join [file dirname [info script]] plan.tcl]
 set corner $::env(SHIFT_CORNER)
 read_timing_views [string toupper $corner]
 read_db $::env(SHIFT_ODB)
-set sta_input_port_default_clock 1
-set ::clock_tree_built 1
-read_sdc [file join $root_dir constraints shift.sdc]
 set_routing_estimates
 if {[info exists ::env(SHIFT_SPEF)]} {
   read_spef $::env(SHIFT_SPEF)
@@ -19,6 +16,12 @@ if {[info exists ::env(SHIFT_SPEF)]} {
   estimate_parasitics -global_routing
   set source "parasitics from the global routes"
 }
+
+# The SDC comes after the parasitics, since its port budgets count from a
+# reference register picked at the mean clock arrival.
+set sta_input_port_default_clock 1
+set ::clock_tree_built 1
+read_sdc [file join $root_dir constraints shift.sdc]
 
 set report_file $::env(SHIFT_REPORT)
 set report [open $report_file a]
