@@ -15,7 +15,10 @@ Sign-off figures are from the sign-off command's runs on release_4, which
 gave SIGNOFF PASS, recorded in *Closure and release run*, section Release
 1.0.1. The power, latency and scan figures are from ``make checks`` on the
 same database, and the view and clock figures from the checks
-``view_check`` and ``clock_insertion`` of that ``make checks``.
+``view_check`` and ``clock_insertion`` of that ``make checks``. Every slack
+that a path through a memory macro sets, and the macros' share of power and
+IR drop, is an estimate, since the macros have only a typical view (see
+Clocks).
 
 Placement in the tile
 ---------------------
@@ -198,6 +201,33 @@ the top needs no phase relation between them. In scan shift (mode ``shift``)
 both clocks run at 10 ns. The block is timed with 35 ps of setup and 8 ps of
 hold uncertainty and 5% OCV, at SS 0.63 V 100 C and at FF.
 
+The memory macros have only a typical view (0.7 V, 25 C). The constraints
+now scale their delays and their setup and hold checks at SS and FF by the
+kit's own ratio of that corner to TT, measured on its RVT flip-flop, where the
+scaling is the pessimistic one, and keep a 10% margin on top
+(``constraints/memory_derates.tcl``). At SS a macro read is timed at 1.63
+times its typical delay on setup paths and 0.90 times it on hold paths, and
+its setup and hold checks at 1.60 and 1.61 times theirs. At FF the read is
+timed at 0.64 times its typical delay on hold paths and 1.10 times it on setup
+paths, and the checks at 1.10 times theirs. The figures of release_4 in these
+notes come from the earlier constraints, which took the typical view at every
+corner with 10% on the delays and none on the checks. Every slack that a path
+through a macro sets, and every figure that rests on the macros' timing or
+power, is an estimate in either case, until the macros have views of their
+own at SS and FF. On the candidate layout of release 1.0.2 (run release_5,
+not signed off) the worst slack at the macros' pins with the new
+constraints was:
+
+====== ====================== ====================== ====================== ======================
+corner setup at macro inputs  hold at macro inputs   setup from outputs     hold from outputs
+====== ====================== ====================== ====================== ======================
+SS     +259.1 ps              +23.9 ps               +452.5 ps              +63.0 ps
+FF     +676.4 ps              +10.2 ps               +739.8 ps              +62.4 ps
+====== ====================== ====================== ====================== ======================
+
+The hold at the macro inputs there was also the worst hold of the whole
+block, at ``u_qbuf0``'s ``ren_in``.
+
 The die's tree balances 64 tiles on the insertion delay from each block's
 clock pin to its registers and macros. ``clock_insertion`` measures it from a
 sharp edge at the pin, without derates, and again behind a BUFx2 driving the
@@ -227,16 +257,16 @@ In ``shift``, where ``scan_en`` makes every ``clk`` register a port
 register, the port skew is 38.5 ps against 0.5 ns, and that is the figure
 the sign-off report lists as port skew.
 
-Sign-off of release_4 read setup slack of +32.0 ps at SS, +220.2 ps at TT
-and +298.0 ps at FF in ``func``, and hold slack of +4.86 ps at SS, +7.64 ps
-at TT and +7.81 ps at FF, the same in ``shift``. The worst hold path runs
-from ``u_sched/a_row[1]`` to ``u_score/step_row[1]``, between two branches
-of the ``clk`` tree that move apart by about 24 ps from the wire estimate
-to extraction; the flow keeps 25 ps of hold in hand before routing for it.
-Release_4 keeps only 4.86 ps of hold at SS on that path, so a top whose
-flat timing reads the block's paths differently from the block alone (other
-parasitics at its edges, other derates) should time hold inside the block
-from its netlist and parasitics, not rest on the models for it.
+Sign-off of release_4 read setup slack of +32.0 ps at SS, +220.2 ps at TT and
++298.0 ps at FF in ``func``, and hold slack of +4.86 ps at SS, +7.64 ps at TT
+and +7.81 ps at FF, the same in ``shift``, all estimates as above. The worst
+hold path runs from ``u_sched/a_row[1]`` to ``u_score/step_row[1]``, between
+two branches of the ``clk`` tree that move apart by about 24 ps from the wire
+estimate to extraction; the flow keeps 25 ps of hold in hand before routing
+for it. Release_4 keeps only 4.86 ps of hold at SS on that path, so a top
+whose flat timing reads the block's paths differently from the block alone
+(other parasitics at its edges, other derates) should time hold inside the
+block from its netlist and parasitics, not rest on the models for it.
 
 Port timing
 -----------

@@ -391,3 +391,18 @@ registers, sustained      5.710 mW                4.809 mW                4.788 
 clock network, sustained  4.318 mW                4.208 mW                4.213 mW
 combinational, sustained  9.113 mW                8.718 mW                8.990 mW
 ========================= ======================= ======================= =======================
+
+Memory view check on a bad input
+--------------------------------
+
+``memory_views`` compares the flow's early and late scaled views of the
+memory macros with the kit's typical view under the SDC's corner derates,
+which is how sign-off reads them (76 figures at SS and FF). The case
+``memory_views`` of ``scripts/negative_checks.sh`` gives it a copy of the
+kit's views in which the 256x128 macro's read takes 0.230 ns instead of
+0.218 ns, and it failed for the planted fault::
+
+   caught memory_views: 4 of 76 figures differ by more than 0.1 ps: SS u_fakeram_256x128/rd_out[0]/max kit 624.29 flow 643.93; SS u_fakeram_256x128/rd_out[0]/min kit 207.00 flow 196.20; FF u_fakeram_256x128/rd_out[0]/max kit 747.00 flow 760.20; FF u_fakeram_256x128/rd_out[0]/min kit 146.97 flow 139.32; 17 s
+
+On the kit's own views it passes with a largest difference of 0.03 ps, the
+rounding of the scaled tables to four decimals of a nanosecond.

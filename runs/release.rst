@@ -11,7 +11,9 @@ with ``make signoff`` (release_1), which missed hold, the second
 (release_2), which was stopped in detailed routing, and the third
 (release_3), which passed sign-off with ``--release`` and is release 1.0.
 Release 1.0.1 (run release_4) is the same layout with timing models that
-carry the earliest arrivals, signed off with the lock compared.
+carry the earliest arrivals, signed off with the lock compared. Run
+release_5, the candidate of release 1.0.2 (the input's drop rule and the
+memory macros timed by corner), was not signed off.
 
 Causes found
 ------------
@@ -439,3 +441,173 @@ clock-pin slew (ps)                 32.69      32.69
 clock latency, clk, SS (ps)         513.37     513.37
 ==================================  =========  =========
 
+Release 1.0.2 candidate (run release_5), not signed off
+-------------------------------------------------------
+
+Release 1.0.2 changes the input unit's drop rule (design review row 20) and
+times the memory macros at SS and FF with the kit's corner ratios instead of
+their typical view with a flat 10% on the delays. The ratios are the medians
+of the kit's RVT flip-flop between each corner's tables and TT's:
+clock-to-output 1.485 at SS and 0.710 at FF, setup 1.450 and 0.641, hold
+1.464 and 0.713 (``scripts/memory_scale.py``). They apply where they are
+pessimistic, with the 10% margin on top, since the sign-off command's sdc
+check refuses a derate that helps a typical-only view: a first version that
+scaled both ways failed it ("the derate helps, by 33.65%" on the early delay
+at SS). Sign-off reads the kit's view one corner a session, so the SDC takes
+the corner from the loaded libraries. The flow's stages load SS and FF
+together, and OpenSTA looks a cell's derate up on the linked cell alone (on
+a test netlist a derate set on the second corner's copy of the macro
+changed both corners), so the flow reads early and late copies of the view
+scaled for each corner. The own check ``memory_views`` compares the two
+readings on a netlist of the three macros: 76 figures agree within 0.03 ps.
+The tree and route stages are release 1.0.1's.
+
+``make finish views`` ran in a clean checkout of commit 2450844 beside the
+locked copy, and the checkout then moved to 360d230, whose changes (the
+testbench and model with the resync run, the memory checks, documents) touch
+no input of a layout stage. ``make signoff`` there found every stage up to
+date by its content stamps, wrote the abstract's session again (its
+parasitics copies keep older dates), and ran the sign-off command and the
+own checks. Stage times: synthesis 177 s, floorplan and grid 62 s, global
+placement 650 s, placement 191 s, clock trees 376 s, routing 8,821 s, ECO
+342 s, finish 51 s, views 150 s. Global placement and placement took longer
+than release_4's (302 and 112 s) with the heavier late derate at SS; placement
+read +71.3 ps at SS on ideal clocks (66,212 cells, against +41.7 ps and 65,789
+in placement_3).
+
+At global route, before repair, setup read -32.2 ps at SS and hold -12.5 ps
+at SS and -23.7 ps at FF. The hold passes put in 7,693, 1,281 and 27
+buffers, 90 beside endpoints and 16 after the last slew repair, 9,107 in
+all (9,076 in release_3)::
+
+   after repair, ss: worst setup slack 15.6 ps, setup TNS 0.0 ps, worst hold slack 36.7 ps
+   after repair, ff: worst setup slack 290.3 ps, setup TNS 0.0 ps, worst hold slack 25.0 ps
+   after repair: worst slew 64.9% of its limit (207.67 of 320.00 at u_sched/_2406_/B), worst capacitance 54.6% of its limit (12.57 of 23.04 at u_score/_11630_/Y)
+
+Detailed routing went from 17,239 markers to none in seven passes (1,929,
+981, 21, 5, 5, 0), at a peak of 29.2 GB. Extracted, in the ECO stage, which
+swapped nothing::
+
+   routed, ss: worst setup slack 20.5 ps, setup TNS 0.0 ps, worst hold slack 23.9 ps
+   routed, ff: worst setup slack 287.2 ps, setup TNS 0.0 ps, worst hold slack 10.2 ps
+   routed: worst slew 89.6% of its limit (257.99 of 288.00 at u_stream_in/_2079_/A1), worst capacitance 57.2% of its limit (13.17 of 23.04 at u_score/_10641_/Y)
+   misses as routed: setup 0, hold 0, slew or capacitance 0, clock pins over 50 ps 0
+   shift mode, ss: scan_en worst setup slack 4278.6 ps at u_pv/u_lane_gate/u_icg_2/SE
+   shift mode, ss: scan_en worst hold slack 113.9 ps at u_softmax/buffers[0].entries[15].masked$_DFF_P_/SE
+   shift mode, ff: scan_en worst setup slack 4579.9 ps at u_pv/u_lane_gate/u_icg_2/SE
+   shift mode, ff: scan_en worst hold slack 71.6 ps at u_score/qhalf[1].qword[4].data[20]$_DFF_P_/SE
+
+The sign-off run of ``make signoff`` passed 27 checks and failed two::
+
+   FAIL  rtl          4 of 6 items passed, 1270 s
+           error registers: 8 of 8954 registers' next states are undecided, with differences elsewhere: u_pv.add_bits[33], ...
+           fail macros: 32 of 992 macro inputs differ from the RTL: u_acc.g_macro.u_macro/wmask_in[32], ...
+   FAIL  record       17 of 18 items passed, 0 s
+           fail setup_slack_ns: 0.007987, recorded as 0.031992 (within 0.0235)
+   SIGNOFF FAIL blaj_bsa (not signed off): 27 passed; failed: rtl, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The PV unit loaded ``write_high`` with a tag bit and ``write_low`` with its
+inverse. Synthesis keeps the flip-flop of ``write_low`` and an inverter, and
+the check does not pair ``write_high`` with it, so it reports the upper half
+of the accumulator's write mask as differing. Release 1.0.1's RTL,
+synthesized again and checked alone with today's command (run old32_rtl),
+fails the same way, though release_4 passed ``rtl``. The RTL now holds the
+mask in one register (commit 2f6b41c, design review row 21); the check
+passes on its synthesized netlist (6 of 6 items, run fix_rtl) and, with the
+new RTL against release_5's final netlist, 6 of 6 items as well (run
+fix_rtl5). ``record`` failed because the corner derates moved the worst
+setup at SS. The ``--record`` and ``--release`` runs were not made, since
+the RTL of the next layout differs.
+
+The worst setup path at SS in sign-off is the east handshake,
+``m_axis_tready`` to ``u_out/m_axis_tdata[6]``, at +7.99 ps, where the ECO
+stage's timing read +20.5 ps for the whole design. Sign-off launches the
+input at the late arrival of its reference register (578.7 ps) plus the
+530 ps budget, and the output register is clocked 89 ps before that
+reference. The ECO stage read the SDC before it read the parasitics, so the
+reference register was picked on a tree without wires, and with them it is
+12.5 ps earlier than sign-off's. A session that reads the SDC after the SPEF
+gives +8.95 ps on the same path with the flow's two corners, and the ECO
+stage run again on a copy of release_5's routed database with that order
+reads +8.9 ps at SS for the whole design (+20.5 ps before). The route stage,
+the hold lists and the shift-mode timing read the SDC before their
+parasitics too, and now read it after them as well; at global route
+on release_5's tree database the order gives the same worst setup at SS
+(-32.2 ps, an internal path) and a setup TNS of -121.7 ps against -109.2 ps,
+the port paths now counted from the right reference.
+The worst hold at SS and FF is a memory input, ``u_qbuf0``'s ``ren_in``,
+whose hold check is now 80.5 ps at SS and 55 ps at FF.
+
+Slack at the memory macros' pins (``make memory_slack``, the kit's view
+with the corner derates, extracted)::
+
+   memory_slack func SS
+   setup at macro inputs         259.1 ps  u_kbank1/u_macro/ce_in
+   hold at macro inputs           23.9 ps  u_qbuf0/g_macro.u_macro/ren_in
+   setup from macro outputs      452.5 ps  u_score/qhalf[1].qword[6].data[22]$_DFF_P_/D
+   hold from macro outputs        63.0 ps  u_score/key_word0[64]$_DFF_P_/D
+   memory_slack func FF
+   setup at macro inputs         676.4 ps  u_kbank1/u_macro/ce_in
+   hold at macro inputs           10.2 ps  u_qbuf0/g_macro.u_macro/ren_in
+   setup from macro outputs      739.8 ps  u_score/qhalf[1].qword[6].data[22]$_DFF_P_/D
+   hold from macro outputs        62.4 ps  u_score/key_word1[43]$_DFF_P_/D
+
+The shift mode gives the same hold figures; its setup at the macros is
+9,083 ps and more.
+
+All eight own checks of that ``make checks`` passed (shortened where
+marked)::
+
+   PASS power: idle 2.624 mW (14.5%, limit 15%), quarter 6.210 mW (34.2%, limit 40%), sustained 18.140 mW; TT, standard cells, final.odb, parasitics from final_tt.spef, propagated clocks
+   PASS latency: 12 cycles for every row (bound 14); workload 384 rows at 12; late 96 rows at 12; RTL
+   PASS slvt: 13741 of 82391 cells SLVT (16.68%, limit 25%), 303879 taps, fill and macros aside; final.odb
+   PASS scan_shift: every chain shifts 96 bits at its length and polarity; chains (index=flops) 0=1259 1=1259 2=1259 3=1259 4=1259 5=1259 6=1257 7=55; final.v, Icarus, 124 s
+   PASS xcheck: unknown control outputs in 0 checks; 4822 clk and 564 pclk cycles checked, 768 west beats, 1024 east beats (64 rows) of 1024; RTL, Icarus, 111 s
+   PASS view_check: lef: 300 of 300 ports on their planned edges ... ss: 3148 latest and 3148 earliest arcs ...; largest difference latest setup 0.63, hold 0.76, clock-to-output 0.61 ps ... ff: ... latest setup 0.38, hold 0.36, clock-to-output 0.60 ps ...
+   PASS clock_insertion: ss: ... clk registers 8811 462/507/556, clk macros 7 422/442/464, clk skew 134 ... ff: ... clk registers 8811 246/272/302, clk macros 7 219/232/240, clk skew 83 ...
+   PASS memory_views: 76 figures at SS and FF, scaled views against the kit's view with corner derates, largest difference 0.03 ps (tolerance 0.1 ps)
+
+Before and after, against release_4 (every slack that a path through a
+macro sets is an estimate in both columns):
+
+Generated by scripts/signoff_table.py from the sign-off report of release_5 and, for release_4, its column in runs/release.rst.
+
+==================================  =========  =========
+figure                              release_4  release_5
+==================================  =========  =========
+setup slack, func, SS (ps)          31.99      7.99
+hold slack, func, SS (ps)           4.86       23.92
+setup slack, func, TT (ps)          220.22     182.49
+hold slack, func, TT (ps)           7.64       18.02
+setup slack, func, FF (ps)          297.97     279.18
+hold slack, func, FF (ps)           7.81       10.24
+setup slack, shift, SS (ps)         587.29     580.44
+hold slack, shift, SS (ps)          4.86       23.92
+setup slack, shift, TT (ps)         768.76     765.42
+hold slack, shift, TT (ps)          7.64       18.02
+setup slack, shift, FF (ps)         864.04     860.94
+hold slack, shift, FF (ps)          7.81       10.24
+worst slew, SS (% of limit)         77.47      80.62
+worst capacitance, SS (% of limit)  50.04      56.86
+worst slew, TT (% of limit)         65.06      59.28
+worst capacitance, TT (% of limit)  52.34      56.99
+worst slew, FF (% of limit)         67.25      59.97
+worst capacitance, FF (% of limit)  55.82      57.16
+power_mw                            57.83      57.99
+clock_power_mw                      4.16       4.25
+sequential_power_mw                 4.79       4.80
+combinational_power_mw              9.43       9.49
+macro_power_mw                      39.45      39.45
+leakage_power_mw                    1.11       1.10
+ir_drop_pct                         1.15       1.15
+die_area_um2                        29,147     29,200
+placed_cells                        81,635     82,391
+cell_area_um2                       10,689     10,753
+utilisation_pct                     62.50      62.62
+wire_length_um                      400,666    407,599
+vias                                719,446    727,491
+clock skew (ps)                     68.90      88.63
+port skew (ps)                      38.53      47.44
+clock-pin slew (ps)                 32.69      33.55
+clock latency, clk, SS (ps)         513.37     540.36
+==================================  =========  =========

@@ -47,3 +47,7 @@ route_c3,52f7c6c+,detailed route of global_route_c3 (5 passes; extracted in the 
 global_route_c4,52f7c6c+,global route (as global_route_c3 with setup repaired after the last slew repair; 490 hold buffers),0.0241,0.000,0.0150,0,,,
 global_route_c5,52f7c6c+,global route (HEAD's tree and route stages; derates fitted on route_c3; hold margin 16 ps; 546 hold buffers),0.0233,0.000,0.0160,0,,,
 route_c5,bdbb899,detailed route of global_route_c5 (5 passes; extracted in the ECO stage; hold misses at FF on the head of scan chain 0; not finished),0.0098,0.000,-0.0009,0,0,,
+placement_8,2450844,detailed placement (run release_5; memory macros timed by corner),0.0713,0.000,,,,9304.3,66212
+global_route_8,2450844,global route (run release_5; hold margin 25 ps; 9107 hold buffers),0.0156,0.000,0.0250,0,,,
+route_8,2450844,detailed route (run release_5; 7 passes; extracted in the ECO stage; no swap needed),0.0205,0.000,0.0102,0,0,,
+signoff_release5,360d230,sign-off of the final database (layout from 2450844; SIGNOFF FAIL: rtl and record),0.007987,,0.010239,,0,10753.5,82391

@@ -158,7 +158,7 @@ memory_slack:
 	@set -e; $(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS),$(OPENROAD_ENV) MODE=$(mode) CORNER=$(corner) \
 	  ODB=$(ODB) SPEF=$(SPEF_$(corner)) openroad -no_init -threads $(CHECK_JOBS) -exit scripts/memory_slack.tcl \
 	  > $(CHECKS)/memory_slack_$(mode)_$(corner).log 2>&1 || { echo "memory_slack: $(mode) $(corner) did not finish, see $(CHECKS)/memory_slack_$(mode)_$(corner).log"; exit 1; }; \
-	  grep -A4 '^memory_slack ' $(CHECKS)/memory_slack_$(mode)_$(corner).log >> $(CHECKS)/memory_slack.txt;)) true
+	  grep -v WARNING $(CHECKS)/memory_slack_$(mode)_$(corner).log | grep -A4 '^memory_slack ' >> $(CHECKS)/memory_slack.txt;)) true
 	@cat $(CHECKS)/memory_slack.txt
 
 # Each check, the floorplan and model checks too, made to fail on a bad input

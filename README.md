@@ -13,43 +13,61 @@ the clock trees and repair, at 16 lanes.
 
 ## Targets and results
 
-**Release 1.0.1, signed off: SIGNOFF PASS.** Run release_4, `make signoff`
-from a clean checkout of commit 32a3346 beside the locked limits and
-testbench, built the final database; the sign-off command passed on it with
-the lock compared, then with `--record` and then with `--release` (every
-check, nothing open), and all seven of the project's own checks passed on
-it. Its layout is release 1.0's: every figure of release_4 equals release_3's.
-What changed are the timing models, which now carry the earliest
-arrivals and take the input transition (doc/integration.rst). Every figure
-below is from run release_4 unless the last column names another run;
-runs/release.rst has the record of the run and the before-and-after table
-against release_3.
+**Release 1.0.1 is the latest signed off (SIGNOFF PASS, run release_4).
+Release 1.0.2 is not made yet.** Release 1.0.2 carries the input unit's
+drop rule (a Q(0) inside beats being dropped starts a sequence) and times the
+memory macros at SS and FF by the kit's corner ratios
+(`constraints/memory_derates.tcl`). Its candidate run, release_5, ran the
+layout stages of `make signoff` in a clean checkout of commit 2450844 and
+then the sign-off and the own checks at commit 360d230, whose changes touch no
+input of any layout stage. Sign-off failed on two checks of 29 (SIGNOFF
+FAIL): `rtl`, because the command cannot pair two RTL registers that
+synthesis merges into one flip-flop (design review row 21, and release
+1.0.1's netlist fails the same check today), and `record`, because the
+corner derates move setup at SS from +32.0 to +8.0 ps. The RTL at HEAD holds
+the write mask in one register, and the sign-off's `rtl` check passes on it
+against release_5's final netlist (6 of 6 items), but a release needs a
+layout built from that RTL, which has not been run. runs/release.rst has the
+record of release_5 with its before-and-after table against release_4.
 
 | release | build commit | records commit | run | verdict |
 |---|---|---|---|---|
 | 1.0 | 7e5e011 | 36262b8 | release_3 | SIGNOFF PASS with `--release`; the lock was not compared in that run (its checkout had no locked copy beside it) |
 | 1.0.1 | 32a3346 | bb05f7f | release_4 | SIGNOFF PASS with `--release`, the lock compared in the same run; all seven own checks pass |
+| 1.0.2 (candidate) | 360d230 (layout from 2450844) | this commit | release_5 | SIGNOFF FAIL: `rtl` and `record`; not a release |
 
-| target | specification | measured | where from |
+Figures marked *estimate* rest on the memory macros' typical-only view: the
+sign-off command prints that paths that touch the macros are estimates, and
+release 1.0.1 took that view at every corner with only a 10% margin on the
+delays, none on the checks. Release_5 scales delays and checks to the corner
+(doc/integration.rst, Clocks).
+
+| target | specification | release 1.0.1 (release_4) | release 1.0.2 candidate (release_5) |
 |---|---|---|---|
-| clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | met: +32.0 ps at SS, +220.2 ps at TT, +298.0 ps at FF, routed and extracted | `signoff run` on release_4's final database |
-| hold | met at every corner, 8 ps uncertainty | met: +4.86 ps at SS, +7.64 ps at TT, +7.81 ps at FF, both modes | as above |
-| clock-pin slew | at most 60 ps at TT | 32.7 ps, no pin over | as above |
-| port skew | at most 58.8 ps | 33.3 ps (func), 38.5 ps (shift, limit 0.5 ns) | as above |
-| slew | at most 320 ps, no pin within a tenth of it | met: worst 247.9 ps at SS (77.5%), 208.2 ps at TT, 215.2 ps at FF | as above |
-| throughput | at most 1,075 cycles a pair | 1,030 | as above (bench) |
-| output latency | at most 14 cycles, the same for every row | 12 for all 384 rows of the workload and 96 of the late run | `make checks` (`scripts/latency.py` on RTL waveforms) |
-| idle power | at most 15% of sustained | 14.1% (2.540 of 17.991 mW) | `make checks` on release_4's netlist, TT, extracted, clocks propagated (runs/own_checks.rst) |
-| quarter-load power | at most 40% of sustained | 33.9% (6.103 mW) | as above |
-| total power | (figure) | 57.83 mW on the workload, 39.45 mW of it in the macros (their Liberty power and the stated 15.6 mW) | sign-off of release_4 |
-| static IR drop | at most 3% a rail | 1.01% on VDD, 1.15% on VSS | as above |
-| SLVT share | at most 25% of cells | 16.98% (13,861 of 81,635) | `make checks` (`scripts/slvt.tcl`) on release_4 |
-| cells | about 50,000 (ceiling 100,000) | 63,359 synthesized, 81,635 placed after the tree and repair | sign-off of release_4 |
-| outline | about 2:1 at 54%, die at most 29,500 um2 | 232.4 x 118.8 um core (1.96:1), die 29,147 um2, 62.5% utilization | as above |
-| scan | full scan, eight chains, chain 7 on `pclk` | 8,867 scan flops, 7 chains of 1,258 to 1,259 on `clk`, 55 on `pclk`, stitched in 10.8 um columns; every chain shifts on the final netlist | `scripts/check_floorplan.tcl`, `make checks` (`scripts/scan_shift.sh`) |
-| `scan_en` | timed in the shift mode, 5 ns budget | setup +4,262 ps at SS, hold +138.3 ps at SS and +71.9 ps at FF, extracted | ECO report of release_4 (one corner a session) |
-| hand-off views | timing models agree with flat timing, the earliest arrivals included | latest and earliest models, 3,148 arcs each at SS and at FF at four input transitions, within 0.82 ps; abstract pins on their planned edges | `make checks` (`scripts/view_check.tcl`) on release_4 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`: 29 checks pass, the lock and the record included; not applicable: frozen, antenna, rebuilt, levels, faults | sign-off of release_4 |
+| clock | 850 MHz (1.176 ns) at SS, 5% OCV, 35 ps setup uncertainty | met: +32.0 ps at SS, +220.2 ps at TT, +298.0 ps at FF (*estimate*) | met: +8.0 ps at SS (`m_axis_tready` to `m_axis_tdata[6]`), +182.5 ps at TT, +279.2 ps at FF (*estimate*) |
+| hold | met at every corner, 8 ps uncertainty | met: +4.86 ps at SS, +7.64 ps at TT, +7.81 ps at FF, both modes (*estimate*) | met: +23.9 ps at SS, +18.0 ps at TT, +10.2 ps at FF, both modes (*estimate*; SS and FF at a macro's `ren_in`) |
+| memory macro pins | (reported on their own) | not reported | worst at SS: setup +259.1 ps at an input, +452.5 ps from an output; hold +23.9 and +63.0 ps. At FF: hold +10.2 and +62.4 ps (*estimate*, `make memory_slack`) |
+| clock-pin slew | at most 60 ps at TT | 32.7 ps | 33.6 ps |
+| port skew | at most 58.8 ps | 33.3 ps (func), 38.5 ps (shift, limit 0.5 ns) | 29.3 ps (func), 47.4 ps (shift, limit 0.5 ns) |
+| slew | at most 320 ps, no pin within a tenth of it | worst 247.9 ps at SS (77.5%) | worst 258.0 ps at SS (80.6%) |
+| throughput | at most 1,075 cycles a pair | 1,030 (bench) | 1,030 (bench) |
+| output latency | at most 14 cycles, the same for every row | 12 for every row (`make checks`) | 12 for every row (`make checks`) |
+| idle power | at most 15% of sustained | 14.1% (2.540 of 17.991 mW) | 14.5% (2.624 of 18.140 mW) |
+| quarter-load power | at most 40% of sustained | 33.9% (6.103 mW) | 34.2% (6.210 mW) |
+| total power | (figure) | 57.83 mW, 39.45 mW of it in the macros (*estimate*) | 57.99 mW, 39.45 mW of it in the macros (*estimate*) |
+| static IR drop | at most 3% a rail | 1.01% VDD, 1.15% VSS (*estimate*) | 1.01% VDD, 1.15% VSS (*estimate*) |
+| SLVT share | at most 25% of cells | 16.98% (13,861 of 81,635) | 16.68% (13,741 of 82,391) |
+| cells | about 50,000 (ceiling 100,000) | 63,359 synthesized, 81,635 placed | 63,640 synthesized, 82,391 placed |
+| outline | about 2:1 at 54%, die at most 29,500 um2 | core 232.4 x 118.8 um, die 29,147 um2, 62.5% | core 232.8 x 118.8 um, die 29,200 um2, 62.6% |
+| scan | full scan, eight chains, chain 7 on `pclk` | 8,867 scan flops; every chain shifts | 8,866 scan flops (6 chains of 1,259, one of 1,257, 55 on `pclk`); every chain shifts |
+| `scan_en` | timed in the shift mode, 5 ns budget | setup +4,262 ps, hold +138.3 ps at SS | setup +4,279 ps, hold +113.9 ps at SS |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks | SIGNOFF FAIL: 27 checks pass, `rtl` and `record` fail |
+
+The release 1.0.1 column is from the sign-off of release_4 and `make checks`
+on its database (runs/release.rst, Release 1.0.1); the release_5 column from
+the sign-off run of its `make signoff` and the own checks of the same run.
+The worst slews count against the specification's 320 ps; the flow repairs
+to 90% of it.
 
 The picture at the top is release_3's final GDS (release_4's final DEF is the same file byte for byte; `scripts/gds_picture.py`,
 as `make routed_picture` runs it): M2 dark blue, M3 vermilion, M4 green,
@@ -61,9 +79,12 @@ is in `doc/layout.png`.
 
 Closed: the specification, interface, integration notes and review table;
 the bit-exact model and its cases; the RTL of every unit at 16 lanes, frozen
-at 60dc264 (see the specification, RTL freeze); the testbench (eleven runs)
-with 27 of 30 and 19 of 20 mutants caught by the sign-off's mutant check and
-full line coverage, run in CI; constraints for `func` and `shift`, with
+at 60dc264 with two changes since (see the specification, RTL freeze); the
+testbench (twelve runs, the resync run among them) with 27 of 30 and 19 of
+20 mutants caught by the sign-off's mutant check, full line coverage and 373
+of 374 branches, run in CI; the memory macros timed at SS and FF by the
+kit's corner ratios, with an own check that the flow's scaled views equal
+the sign-off's reading of the kit's view; constraints for `func` and `shift`, with
 `scan_en` timed in the shift mode; synthesis, floorplan, power grid, scan
 (chains stitched in 10.8 um columns, hold delay at the chain heads, the scan
 enable's tree from its pin), placement; clock trees (runs/clock_tree.rst);
@@ -80,47 +101,47 @@ macros' own power is counted on both sides (runs/own_checks.rst). CI took
 569 s on this machine (a clean clone of 52f7c6c, release 1.0.1's records,
 empty HOME).
 
-Also closed: sign-off, and the releases in the table above.
+Also closed: the sign-off of releases 1.0 and 1.0.1.
 
 Open:
-- Release 1.1 (hold and clock-tree recovery) is under way and not signed
-  off. The flow at HEAD differs from release 1.0.1's build commit in the
-  tree and route stages. Run on release_3's placement (global_route_c5,
-  then route_c5 through detailed routing and the ECO stage) it has 546
-  hold buffers against 13,515 and about 68,700 cells against 81,635, but
-  misses hold at FF by 0.92 ps on the head of scan chain 0 (two west
-  inputs keep under 5 ps) and keeps only +9.8 ps of setup at SS extracted,
-  under the +20 ps kept; it is not a release candidate yet. What it
-  changes, with the runs that judged each step (runs/clock_tree.rst,
-  runs/rc_correlation.rst):
-  - The clock arrivals of every clock pin were compared, estimate against
-    extraction, at SS and FF on release_3. The global-route estimate puts
-    every clk pin 42 to 80 ps late at SS, the plain registers' branch most.
-    Since the estimate cannot give clock nets a capacitance of their own,
-    the route stage times the tree with derates on its cells and nets,
-    fitted on extraction (`flow/clock_derates.tcl`, fitted on route_c3).
-  - The plain registers sit behind nine cluster buffers at the depth of
-    the clock gates; the tree is 97 ps shallower and has 188 delay
-    buffers instead of 268.
-  - 12,268 of release_3's 13,490 repair hold buffers sat on scan inputs,
-    because links joined flops on different branches. The tree stage now
-    stitches the chains again in clock order (158 links between groups
-    instead of 6,101).
-  - Hold is repaired once, on the global routes, with 16 ps derived from
-    the loss to extraction on route_c3; setup is repaired again after the
-    last slew repair.
-  Still open there: the first routed candidate (route_c3) does not stand as
-  a design, because its re-stitching moved the scan outputs off their
-  buffers (fixed, and HEAD's tree stage passes the sign-off command's
-  structure and equivalence checks), and it read setup +12.6 ps at SS
-  (under the +20 ps kept; repaired at global route since) and hold +4.1 ps
-  at FF on one scan input. Its idle power rose to 2.622 mW (14.9% of
-  sustained, limit 15%) while sustained power fell to 17.644 mW: the
-  clusters' subtrees cost more at idle than the branch they replace, and
-  the delay buffers still balance every group to the latest. Idle power
-  by part is in runs/clock_tree.rst. The timer's wire delay on extracted
-  signal nets reads about 1.2 times the estimate's on the median net while
-  the Elmore delays agree, which is not explained.
+- Release 1.0.2 is not made. Its candidate, run release_5, failed the
+  sign-off's `rtl` check: the RTL loaded `write_high` and `write_low` with a
+  bit and its inverse, synthesis keeps one flip-flop, and the command does
+  not pair the two (32 of 992 macro inputs reported as differing, the upper
+  half of the accumulator's write mask). Release 1.0.1's synthesized
+  netlist has the same merge and fails the same check under today's
+  command, though it passed under the command of its own run. HEAD holds
+  the mask in one register (passes `rtl` on the synthesized netlist and
+  against release_5's final netlist); what remains is a clean `make
+  signoff` of HEAD, `--record` and `--release`. `record` also failed,
+  because the corner derates moved setup at SS from +32.0 to +8.0 ps; the
+  next run's `--record` renews it.
+- Setup at SS in release_5 is +8.0 ps, on the east handshake path
+  `m_axis_tready` to `m_axis_tdata[6]`. The flow's stages read the SDC
+  before their parasitics, so the reference register of the port budgets
+  was picked on a tree without wires, and the route and ECO stages timed
+  port paths 12.5 ps better than sign-off (the ECO stage read +20.5 ps).
+  The stages now read the SDC after the parasitics; run again on a copy of
+  release_5's routed database, the ECO stage reads +8.9 ps. The next layout
+  is the first to be repaired with that order.
+- `scripts/latency.py` reads the workload and late cases only; it refuses a
+  case file that lists core resets, such as resync.
+- One branch of 374 is not covered, the else arm at `rtl/bsa_sched.v` line
+  506, as before the resync run.
+- Release 1.1 (hold and clock-tree recovery) waits until release 1.0.2 is
+  made and is not signed off. Its flow is the tree and route stages of
+  commit bdc3a7b, with `flow/clock_derates.tcl` and `flow/scan_order.tcl`,
+  which stay in the tree but which release 1.0.2's flow does not source;
+  they run with the stages of that commit. On release_3's placement
+  (route_c5) that flow put in 546 hold buffers against 13,515 and made about
+  68,700 cells, but missed hold at FF by 0.92 ps on the head of scan chain 0
+  and kept +9.8 ps of setup at SS extracted, under the +20 ps it keeps; on
+  route_c3 its idle power rose to 14.9% of sustained. It does not yet carry
+  the memory macros' corner derates of release 1.0.2. The runs and what
+  they found are in runs/clock_tree.rst and runs/rc_correlation.rst. The
+  timer's wire delay on extracted signal nets reads about 1.2 times the
+  estimate's on the median net while the Elmore delays agree, which is not
+  explained.
 - Buffers put in by the ECO and routed again do not converge: the router
   takes every net again (1,428 markers after two passes on release_1's
   database, runs/release.rst), so the ECO swaps flavours only.
@@ -160,7 +181,8 @@ KLayout and Python 3 (standard library only).
 | `make route`, `make eco`, `make finish` | clock trees, routing, ECO (threshold-voltage swaps), fill, final database, GDS |
 | `make routed_picture` | the metal of the final GDS as `doc/layout_routed.png` (KLayout's Python in `$PYTHON_EXE`) |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
-| `make checks` | the project's own checks: power ratios, output latency, SLVT share, scan shift, four-state, timing models and abstract against the database, clock insertion |
+| `make checks` | the project's own checks: power ratios, output latency, SLVT share, scan shift, four-state, timing models and abstract against the database, clock insertion, the memory macros' scaled views against the kit's view |
+| `make memory_slack` | worst setup and hold slack at the memory macros' pins, both modes, SS and FF, from the final database |
 | `make negative_checks` | each own check run on a planted bad input, which it must fail |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/blaj_bsa.toml` and the own checks |
 | `python3 model/gen_cases.py` | regenerates the bench cases from the model |
@@ -175,7 +197,7 @@ KLayout and Python 3 (standard library only).
 | `rtl/`, `models/` | hand-written RTL, one module per file; simulation models of the three macros |
 | `model/`, `tests/cases/` | bit-exact Python model and the cases generated from it |
 | `tb/` | self-checking top-level testbench and the benches of the own checks |
-| `constraints/` | SDC by mode (`func`, `shift`) |
+| `constraints/` | SDC by mode (`func`, `shift`), and the memory macros' derates by corner with the kit's ratios (generated by `scripts/memory_scale.py`) |
 | `flow/`, `Makefile` | synthesis settings and the Tcl stages from floorplan to GDS |
 | `scripts/` | floorplan check, power, latency, SLVT, scan shift, four-state, view and clock checks; wire calibration, clock arrivals and the clock derates' fit, power by part, interface arcs; sign-off tables |
 | `signoff/` | sign-off configuration and locked limits; open sign-off items would stand in `signoff/pending`, which release 1.0 does not have |
