@@ -34,7 +34,7 @@ record of release_5 with its before-and-after table against release_4.
 |---|---|---|---|---|
 | 1.0 | 7e5e011 | 36262b8 | release_3 | SIGNOFF PASS with `--release`; the lock was not compared in that run (its checkout had no locked copy beside it) |
 | 1.0.1 | 32a3346 | bb05f7f | release_4 | SIGNOFF PASS with `--release`, the lock compared in the same run; all seven own checks pass |
-| 1.0.2 (candidate) | 360d230 (layout from 2450844) | this commit | release_5 | SIGNOFF FAIL: `rtl` and `record`; not a release |
+| 1.0.2 (candidate) | 360d230 (layout from 2450844) | 65cc4a8 | release_5 | SIGNOFF FAIL: `rtl` and `record`; not a release |
 
 Figures marked *estimate* rest on the memory macros' typical-only view: the
 sign-off command prints that paths that touch the macros are estimates, and
