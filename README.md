@@ -98,8 +98,10 @@ the timing models, the abstract and the clock insertion; the project's own
 checks, each seen to fail on a bad input (runs/own_checks.rst); the
 reconciliation of the two power figures, which agree within 1.3% once the
 macros' own power is counted on both sides (runs/own_checks.rst). CI took
-569 s on this machine (a clean clone of 52f7c6c, release 1.0.1's records,
-empty HOME).
+about 19 minutes on this machine (a clean clone of the commit before this
+README's last change, empty HOME), against 9.5 minutes at release 1.0.1:
+its global placement, which is timing-driven, takes about twice as long
+with the memory macros' corner derates.
 
 Also closed: the sign-off of releases 1.0 and 1.0.1.
 
