@@ -224,7 +224,7 @@ layout, and was fixed in the RTL.
      - One register holds the tag bit, and the mask's lower half is its
        inverse, so the RTL has the flip-flop that the netlist has.
      - the sign-off command's RTL check (passes on the synthesized netlist
-       of the change)
+       of the change and on release 1.0.2's final netlist, run release_6)
 
 Two risks were raised without a failing case. Cycle 1 of the latency budget
 (fakeram clock-to-output plus the lane products) and a one-cycle FP32

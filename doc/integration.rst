@@ -7,18 +7,18 @@ block, and its north edge the APB bus. Port and register behaviour is
 specified in *Blaj-BSA interface*, and these notes cover what the chip team
 needs to place, connect, time and power the block.
 
-Figures below come from run release_4, the final database that
-``make signoff`` built from a clean checkout of commit 32a3346 (release
-1.0.1), and from the views that it wrote from that database. Its layout is
-release 1.0's (run release_3): every figure of the two runs is the same.
-Sign-off figures are from the sign-off command's runs on release_4, which
-gave SIGNOFF PASS, recorded in *Closure and release run*, section Release
-1.0.1. The power, latency and scan figures are from ``make checks`` on the
-same database, and the view and clock figures from the checks
-``view_check`` and ``clock_insertion`` of that ``make checks``. Every slack
-that a path through a memory macro sets, and the macros' share of power and
-IR drop, is an estimate, since the macros have only a typical view (see
-Clocks).
+Figures below come from run release_6, the final database that
+``make signoff`` built from a clean checkout of commit b811c7c (release
+1.0.2), and from the views that it wrote from that database. Its outline is
+release 1.0.1's, and the layout inside it is new. Sign-off figures are from
+the sign-off command's run in that ``make signoff``, which passed all 29
+checks with the lock compared, recorded in *Closure and release run*,
+section Release 1.0.2 (run release_6). The power, latency and scan figures
+are from ``make checks`` on the same database, and the view and clock
+figures from the checks ``view_check`` and ``clock_insertion`` of that
+``make checks``. Every slack that a path through a memory macro sets, and
+the macros' share of power and IR drop, is an estimate, since the macros
+have only a typical view (see Clocks).
 
 Placement in the tile
 ---------------------
@@ -33,7 +33,7 @@ edge        layer     pins     ports                                 span along 
 west        M4        134      ``s_axis_*``                          y 51.9 to 64.7 um
 east        M4        68       ``m_axis_*``                          y 58.4 to 64.8 um
 north       M5        81       ``apb_*``, ``clk``, ``rst_n``         x 107.8 to 119.8 um
-south       M5        17       ``scan_*``                            x 87.5 to 118.8 um
+south       M5        17       ``scan_*``                            x 87.9 to 118.8 um
 =========== ========= ======== ===================================== =====================
 
 A mirrored copy would put the input stream on the east edge, so the tile
@@ -123,9 +123,9 @@ file                 clock-to-output of outputs   read for
 ==================== ============================ ======================================
 
 A top that reads only ``blaj_bsa_CORNER.lib`` for both analyses times its
-receivers' hold against the latest arrival, which was up to 34.5 ps late at
-SS (``m_axis_tdata[6]``) and 15.5 ps at FF (``scan_out[6]``) on release_4,
-and so passes hold paths that fail.
+receivers' hold against the latest arrival, which is up to 31.7 ps late at
+SS (``m_axis_tdata[37]``) and 15.1 ps at FF (``scan_out[3]``) in release_6's
+models, and so passes hold paths that fail.
 
 The arcs follow these conventions, which the top's timing must follow too:
 
@@ -179,15 +179,15 @@ M8 and M9, and checks that no obstruction covers a pin. Given a copy of the
 latest model as the earliest, it fails on the clock-to-output arcs.
 
 ======================================== ============ ============
-``view_check``, run on release_4's       SS           FF
+``view_check``, run on release_6's       SS           FF
 database and views
 ======================================== ============ ============
 arcs compared, latest model              3,148        3,148
 arcs compared, earliest model            3,148        3,148
-largest setup or hold difference         0.38 ps      0.38 ps
-largest clock-to-output difference,      0.82 ps      0.82 ps
+largest setup or hold difference         0.56 ps      0.29 ps
+largest clock-to-output difference,      0.43 ps      0.44 ps
 latest
-largest clock-to-output difference,      0.81 ps      0.81 ps
+largest clock-to-output difference,      0.42 ps      0.44 ps
 earliest
 LEF pins on their planned edges          300 of 300
 ======================================== ============ ============
@@ -209,24 +209,23 @@ scaling is the pessimistic one, and keep a 10% margin on top
 times its typical delay on setup paths and 0.90 times it on hold paths, and
 its setup and hold checks at 1.60 and 1.61 times theirs. At FF the read is
 timed at 0.64 times its typical delay on hold paths and 1.10 times it on setup
-paths, and the checks at 1.10 times theirs. The figures of release_4 in these
-notes come from the earlier constraints, which took the typical view at every
-corner with 10% on the delays and none on the checks. Every slack that a path
-through a macro sets, and every figure that rests on the macros' timing or
-power, is an estimate in either case, until the macros have views of their
-own at SS and FF. On the candidate layout of release 1.0.2 (run release_5,
-not signed off) the worst slack at the macros' pins with the new
-constraints was:
+paths, and the checks at 1.10 times theirs. Release_6 was built and signed
+off with these constraints. Every slack that a path through a macro sets, and
+every figure that rests on the macros' timing or power, is still an estimate
+until the macros have views of their own at SS and FF. On release_6 the worst
+slack at the macros' pins in ``func`` (``make memory_slack``, extracted) was:
 
 ====== ====================== ====================== ====================== ======================
 corner setup at macro inputs  hold at macro inputs   setup from outputs     hold from outputs
 ====== ====================== ====================== ====================== ======================
-SS     +259.1 ps              +23.9 ps               +452.5 ps              +63.0 ps
-FF     +676.4 ps              +10.2 ps               +739.8 ps              +62.4 ps
+SS     +251.3 ps              +34.8 ps               +402.8 ps              +37.8 ps
+FF     +643.9 ps              +13.7 ps               +714.8 ps              +42.7 ps
 ====== ====================== ====================== ====================== ======================
 
-The hold at the macro inputs there was also the worst hold of the whole
-block, at ``u_qbuf0``'s ``ren_in``.
+The shift mode gives the same hold figures. The worst hold at the macro
+inputs (``u_acc``'s ``raddr_in[5]`` at SS, ``u_qbuf1``'s ``raddr_in[6]`` at
+FF) is not the block's worst hold, which sign-off finds between two
+registers at both corners (see below).
 
 The die's tree balances 64 tiles on the insertion delay from each block's
 clock pin to its registers and macros. ``clock_insertion`` measures it from a
@@ -236,37 +235,42 @@ pin, that delay included (mean in the last column).
 ======== ====== =========== ====== ========================== ========= ============
 clock    corner sinks       count  minimum / mean / maximum   skew      behind BUFx2
 ======== ====== =========== ====== ========================== ========= ============
-``clk``  SS     registers   8,812  436.7 / 478.0 / 509.1 ps   72.4 ps   523.8 ps
-``clk``  SS     macros      7      411.8 / 436.4 / 477.9 ps   66.1 ps
-``clk``  SS     all         8,819                             97.3 ps
-``pclk`` SS     registers   55     67.0 / 70.3 / 73.7 ps      6.8 ps    90.1 ps
-``clk``  FF     registers   8,812  241.8 / 257.6 / 275.7 ps   33.9 ps   273.8 ps
-``clk``  FF     macros      7      217.7 / 229.5 / 250.0 ps   32.3 ps
-``clk``  FF     all         8,819                             58.0 ps
-``pclk`` FF     registers   55     36.9 / 39.0 / 41.5 ps      4.7 ps    47.2 ps
+``clk``  SS     registers   8,810  436.3 / 480.1 / 517.0 ps   80.6 ps   522.5 ps
+``clk``  SS     macros      7      266.3 / 403.3 / 453.3 ps   187.0 ps
+``clk``  SS     all         8,817                             250.7 ps
+``pclk`` SS     registers   55     71.9 / 74.3 / 76.8 ps      4.8 ps    101.8 ps
+``clk``  FF     registers   8,810  228.9 / 258.4 / 281.3 ps   52.4 ps   274.1 ps
+``clk``  FF     macros      7      146.0 / 214.5 / 244.7 ps   98.6 ps
+``clk``  FF     all         8,817                             135.3 ps
+``pclk`` FF     registers   55     39.5 / 41.6 / 43.9 ps      4.4 ps    52.6 ps
 ======== ====== =========== ====== ========================== ========= ============
 
-The models' ``max_clock_tree_path`` of ``clk`` (rising) is 509.1 ps at SS and
-275.7 ps at FF, the same as the latest register above. Their
-``min_clock_tree_path`` (401.8 ps at SS, 212.3 ps at FF) is 10.0 ps and 5.4 ps
-below the earliest macro, and which pin sets it has not been traced.
-Sign-off (run release_4) reads the mean ``clk`` arrival at the registers
-as 513 ps at SS and 269 ps at FF, behind the specification's port driver,
-and a port skew of 33.3 ps at SS in ``func`` against its limit of 58.8 ps.
+The models' ``max_clock_tree_path`` of ``clk`` (rising) is 517.0 ps at SS and
+281.3 ps at FF, the same as the latest register above. Their
+``min_clock_tree_path`` (259.6 ps at SS, 142.1 ps at FF) is 6.7 ps and 3.9 ps
+below the earliest macro, and which pin sets it has not been traced. The
+earliest macro is ``u_kbank0`` (266.3 ps at SS), whose clock buffer hangs on
+a leaf net ahead of the others' (379.0 ps and later). Its spread is inside
+the block and does not reach a port.
+Sign-off (run release_6) reads the mean ``clk`` arrival at the registers
+as 512 ps at SS and 269 ps at FF, behind the specification's port driver,
+and a port skew of 29.1 ps at SS in ``func`` against its limit of 58.8 ps.
 In ``shift``, where ``scan_en`` makes every ``clk`` register a port
-register, the port skew is 38.5 ps against 0.5 ns, and that is the figure
+register, the port skew is 42.8 ps against 0.5 ns, and that is the figure
 the sign-off report lists as port skew.
 
-Sign-off of release_4 read setup slack of +32.0 ps at SS, +220.2 ps at TT and
-+298.0 ps at FF in ``func``, and hold slack of +4.86 ps at SS, +7.64 ps at TT
-and +7.81 ps at FF, the same in ``shift``, all estimates as above. The worst
-hold path runs from ``u_sched/a_row[1]`` to ``u_score/step_row[1]``, between
-two branches of the ``clk`` tree that move apart by about 24 ps from the wire
-estimate to extraction; the flow keeps 25 ps of hold in hand before routing
-for it. Release_4 keeps only 4.86 ps of hold at SS on that path, so a top
-whose flat timing reads the block's paths differently from the block alone
-(other parasitics at its edges, other derates) should time hold inside the
-block from its netlist and parasitics, not rest on the models for it.
+Sign-off of release_6 read setup slack of +11.4 ps at SS, +250.7 ps at TT and
++324.4 ps at FF in ``func``, and hold slack of +8.33 ps at SS, +12.78 ps at TT
+and +12.43 ps at FF, the same in ``shift``, all estimates as above. The worst
+hold path at SS runs from ``u_score/tag5_word[2]`` to ``u_score/sc_index[0]``,
+launched from a plain branch of the ``clk`` tree and captured behind the
+score unit's clock gate. Every hold path had at least 25.7 ps at SS on the
+global routes after repair, so this one lost at least 17 ps from the wire
+estimate to extraction. The flow keeps 25 ps of hold in hand before routing
+for such paths. Release_6 keeps only 8.33 ps of hold at SS on that path, so a
+top whose flat timing reads the block's paths differently from the block
+alone (other parasitics at its edges, other derates) should time hold inside
+the block from its netlist and parasitics, not rest on the models for it.
 
 Port timing
 -----------
@@ -335,26 +339,26 @@ each interface are these: setup from the SS model and hold from the FF
 model at an input transition of 20 ps, the latest clock-to-output from the
 SS model and the earliest from the FF earliest model, both at 4 fF plus the
 pin's own capacitance. ``scripts/interface_arcs.py`` reads them from the
-models of release_4 (``python3 scripts/interface_arcs.py build/views 20 4``):
+models of release_6 (``python3 scripts/interface_arcs.py build/views 20 4``):
 
 ======================================= ========== ========= =============== ===============
 ports                                   setup (SS) hold (FF) clock-to-output clock-to-output
                                                              latest (SS)     earliest (FF)
 ======================================= ========== ========= =============== ===============
-``s_axis_tdata``                        -125.0 ps  181.8 ps
-``s_axis_tvalid``, ``tlast``, ``tuser`` -75.6 ps   166.6 ps
-``m_axis_tready``                       11.6 ps    153.3 ps
-``m_axis_*`` outputs                                         748.9 ps        337.4 ps
-``s_axis_tready``                                            687.5 ps        351.4 ps
-``apb_*`` inputs, against ``apb_pclk``  395.4 ps   -3.3 ps
-``apb_*`` outputs, against ``apb_pclk``                      290.4 ps        100.0 ps
-``scan_in[6:0]``, ``scan_out[6:0]``     -213.9 ps  187.8 ps  751.6 ps        319.4 ps
-``scan_in[7]``, ``scan_out[7]``         74.1 ps    -25.0 ps  323.3 ps        161.8 ps
+``s_axis_tdata``                        -166.2 ps  185.3 ps
+``s_axis_tvalid``, ``tlast``, ``tuser`` -115.0 ps  180.2 ps
+``m_axis_tready``                       -35.5 ps   168.5 ps
+``m_axis_*`` outputs                                         760.8 ps        344.9 ps
+``s_axis_tready``                                            684.0 ps        347.3 ps
+``apb_*`` inputs, against ``apb_pclk``  383.9 ps   -0.2 ps
+``apb_*`` outputs, against ``apb_pclk``                      293.4 ps        105.7 ps
+``scan_in[6:0]``, ``scan_out[6:0]``     -231.8 ps  195.9 ps  764.1 ps        331.4 ps
+``scan_in[7]``, ``scan_out[7]``         74.8 ps    -26.2 ps  325.5 ps        163.0 ps
 ======================================= ========== ========= =============== ===============
 
 For example, ``s_axis_tdata`` with a 20 ps edge may reach the pin up to
-125 ps after the capturing ``clk`` edge reaches the block's ``clk`` pin,
-and must then be held for 182 ps after that edge at FF. The tile's tree
+166 ps after the capturing ``clk`` edge reaches the block's ``clk`` pin,
+and must then be held for 185 ps after that edge at FF. The tile's tree
 therefore reaches the block's ``clk`` pin about one insertion delay ahead
 of the neighbours' registers, as the budgets above assume.
 
@@ -389,7 +393,7 @@ the address of column 63 of a row's last step to the edge that puts the beat
 of columns 60 to 63 on the port. It is 12 cycles for every row while
 ``m_axis_tready`` stays high, within the specification's bound of 14 (384
 rows of the workload run and 96 of the late-tile run). ``make checks`` of
-release_4 measures it on the RTL, and sign-off proved release_4's netlist
+release_6 measures it on the RTL, and sign-off proved release_6's netlist
 equal to the RTL with ``scan_en`` low. Back-pressure is allowed at any time.
 It delays rows and slows the engine, but no beat is lost. After a stream error or a
 core reset the receiver must discard the incomplete row or sequence that it
@@ -449,14 +453,14 @@ changes the chain lengths:
 chain    ports                                flops   polarity
 ======== ==================================== ======= =============
 0 to 5   ``scan_in[n]`` to ``scan_out[n]``    1,259   inverting
-6        ``scan_in[6]`` to ``scan_out[6]``    1,258   non-inverting
+6        ``scan_in[6]`` to ``scan_out[6]``    1,256   non-inverting
 7        ``scan_in[7]`` to ``scan_out[7]``    55      inverting
 ======== ==================================== ======= =============
 
 Every chain shifted 96 bits at its length and polarity in the gate-level
-shift simulation of the final netlist (``make checks`` on release_4's
-netlist). The 8,867 scan flops and the clock gates take ``scan_en`` through
-a buffer tree of four levels (609, 58, 8 and 1 buffers) that the scan stage
+shift simulation of the final netlist (``make checks`` on release_6's
+netlist). The 8,865 scan flops and the clock gates take ``scan_en`` through
+a buffer tree of four levels (584, 60, 8 and 1 buffers) that the scan stage
 builds by location from its south pin. In ``shift`` mode ``scan_en`` is
 timed against ``clk`` with the 5 ns budget of the other shift ports, so the
 tester must change it at least 5 ns before the next clock edge at the block,
@@ -465,18 +469,18 @@ and it must be low in functional operation. Its paths to the SE pins of the
 crossing bounds of the shift mode start at registers, not at ports. That
 assumes the tester runs both clocks from one edge in shift.
 
-In release_4 the worst setup slack of ``scan_en`` in shift was +4,262 ps at
-SS and +4,583 ps at FF, and its worst hold slack +138.3 ps at SS and
-+71.9 ps at FF (the ECO's timing of the extracted database, one corner a
-session). The shift mode as a whole met hold by 4.86 ps at SS, on the same
-endpoint as ``func`` (see Clocks).
+In release_6 the worst setup slack of ``scan_en`` in shift was +4,247 ps at
+SS and +4,559 ps at FF, and its worst hold slack +138.8 ps at SS and
++87.0 ps at FF (the ECO stage's report on the extracted database, one
+corner a session). The shift mode as a whole met hold by 8.33 ps at SS, on
+the same endpoint as ``func`` (see Clocks).
 
 Power and IR drop
 -----------------
 
 Standard-cell power is measured at TT from the gate-level runs of the final
 netlist with extracted parasitics and propagated clocks (``make checks`` on
-release_4's database). The macros are abstract models, so their share is an
+release_6's database). The macros are abstract models, so their share is an
 estimate. The specification states 3.0 mW for each 256x128 macro and 1.2 mW for each
 two-port macro, 15.6 mW for the seven, and sign-off's IR analysis takes
 those figures.
@@ -484,24 +488,24 @@ those figures.
 =================== ================= ==================== =================================
 load                standard cells    share of sustained   limit
 =================== ================= ==================== =================================
-sustained           17.991 mW         100%
-quarter load        6.103 mW          33.9%                40%
-idle                2.540 mW          14.1%                15%
+sustained           18.075 mW         100%
+quarter load        6.169 mW          34.1%                40%
+idle                2.585 mW          14.3%                15%
 =================== ================= ==================== =================================
 
-With the macros at their stated power, the block takes about 33.6 mW in the
-sustained run, an estimate. Sign-off's power check (run release_4) gives
-57.83 mW at TT over the whole workload run, of which it puts 39.45 mW in the
+With the macros at their stated power, the block takes about 33.7 mW in the
+sustained run, an estimate. Sign-off's power check (run release_6) gives
+58.02 mW at TT over the whole workload run, of which it puts 39.46 mW in the
 macros (their Liberty models and the stated 15.6 mW). That share rests on
 the abstract macro models as well, so it is an estimate too. We have no idle
 or quarter-load figure for the macros.
 
 Static IR drop is judged at 3% on each rail, counted from the M9 supply
-pins, with the stated macro power. Sign-off (run release_4) reads 1.01%
-(7.05 mV) on ``VDD`` and 1.15% (8.06 mV) on ``VSS``, both worst at
+pins, with the stated macro power. Sign-off (run release_6) reads 1.00%
+(6.97 mV) on ``VDD`` and 1.14% (7.95 mV) on ``VSS``, both worst at
 ``u_acc``, with ideal supplies on all 21 ``VDD`` and 22 ``VSS`` pin shapes
 on M9. The block therefore claims 3% of the chip's drop at the cells and
-uses 1.15 points of it. In the chip the drop of the top grid down to the M9 straps
+uses 1.14 points of it. In the chip the drop of the top grid down to the M9 straps
 adds to the block's own, so if the chip allows ``X`` percent at the cells,
 the tile grid may lose at most ``X - 3`` percent at the straps. Where the
 bumps feed the straps only at some points, the drop along M9 counts in the

@@ -13,7 +13,9 @@ with ``make signoff`` (release_1), which missed hold, the second
 Release 1.0.1 (run release_4) is the same layout with timing models that
 carry the earliest arrivals, signed off with the lock compared. Run
 release_5, the candidate of release 1.0.2 (the input's drop rule and the
-memory macros timed by corner), was not signed off.
+memory macros timed by corner), was not signed off. Run release_6, built
+from the RTL with the PV unit's write mask in one register and with the
+flow reading the SDC after the parasitics, passed and is release 1.0.2.
 
 Causes found
 ------------
@@ -610,4 +612,167 @@ clock skew (ps)                     68.90      88.63
 port skew (ps)                      38.53      47.44
 clock-pin slew (ps)                 32.69      33.55
 clock latency, clk, SS (ps)         513.37     540.36
+==================================  =========  =========
+
+Release 1.0.2 (run release_6)
+-----------------------------
+
+Release 1.0.2 is the layout of release_5's changes (the input's drop rule,
+the memory macros timed by corner) with two more: the PV unit holds the
+accumulator's write mask in one register, so that the sign-off's ``rtl``
+check can pair it (design review row 21), and the route, ECO, hold-list and
+shift-mode sessions read the SDC after their parasitics, so that the port
+budgets count from the register that sign-off picks. ``make signoff`` ran in
+a clean checkout of commit b811c7c beside the locked copy, with an empty
+build folder. Stage times: synthesis 169 s, floorplan and grid 49 s, global
+placement 504 s, placement 147 s, clock trees 285 s, routing 8,690 s, ECO
+363 s, finish 51 s, views 198 s. Placement read +56.8 ps at SS on ideal
+clocks with 66,186 cells.
+
+The tree stage's hold passes put in 3,571, 1,527 and 161 buffers and 11
+beside endpoints, and left +5.5 ps of setup and +10.5 ps of hold at SS. At
+global route, before repair, setup read -12.4 ps at SS (TNS -39.6 ps) and
+hold -4.8 ps at SS and -16.2 ps at FF. Setup repair resized 100 cells, and
+the hold passes logged 2,337 and 891 buffers, 65 beside endpoints and 13
+after the last slew repair::
+
+   after repair, ss: worst setup slack 21.6 ps, setup TNS 0.0 ps, worst hold slack 25.7 ps
+   after repair, ff: worst setup slack 336.2 ps, setup TNS 0.0 ps, worst hold slack 25.0 ps
+   after repair: worst slew 64.9% of its limit (207.61 of 320.00 at place6159/A), worst capacitance 57.9% of its limit (13.34 of 23.04 at u_score/_15079_/Y)
+
+The final database has 14,173 buffers named by the hold passes and 76 beside
+endpoints, 5,259 of them already in the tree stage's database. The route
+stage's log accounts for 3,241 of the 8,914 that the route stage added;
+in release_5 the log and the names agreed, and the difference has not been
+traced.
+
+Detailed routing went from 17,391 markers to none in seven passes (1,823,
+1,123, 24, 2, 2, 0), at a peak of 29.4 GB. In the ECO stage, extracted, one
+endpoint missed setup at SS, and two threshold-voltage swaps on its path met
+it::
+
+   routed, ss: worst setup slack -13.3 ps, setup TNS -13.3 ps, worst hold slack 8.3 ps
+   routed, ff: worst setup slack 324.2 ps, setup TNS 0.0 ps, worst hold slack 12.4 ps
+   misses as routed: setup 1, hold 0, slew or capacitance 0, clock pins over 50 ps 0
+   setup: u_pv/_13669_ to XNOR2x2_ASAP7_75t_L for u_pv/lane_terms[178]$_DFF_P_/D
+   setup: u_pv/_13668_ to OA211x2_ASAP7_75t_L for u_pv/lane_terms[178]$_DFF_P_/D
+   after swap round 1, ss: worst setup slack 11.4 ps, setup TNS 0.0 ps, worst hold slack 8.3 ps
+   after swap round 1, ff: worst setup slack 324.2 ps, setup TNS 0.0 ps, worst hold slack 12.4 ps
+   after the swaps: worst slew 91.2% of its limit (262.72 of 288.00 at u_sched/_2024_/B1), worst capacitance 60.1% of its limit (13.84 of 23.04 at u_pv/_17075_/Y)
+   shift mode, ss: scan_en worst setup slack 4247.3 ps at u_pv/u_vbank1_gate/u_icg/SE
+   shift mode, ss: scan_en worst hold slack 138.8 ps at u_out/buffer[14].entry[30]$_DFF_P_/SE
+
+The ECO stage's +11.4 ps at SS is the sign-off's +11.39 ps, and its hold
+figures are the sign-off's too. In release_5 the two differed by 12.5 ps on
+the east handshake path, which the SDC order caused. The worst setup at SS
+still fell by 35 ps from global route to extraction (+21.6 to -13.3 ps),
+more than the 20 ps that the route stage keeps, and the ECO closed the one
+miss that this left.
+
+The sign-off run of ``make signoff`` passed every check with the lock
+compared. Its ``record`` check did not compare against release_4's record
+as it should have: the ``--record`` run on the same database was started
+beside it and rewrote ``runs/signoff.csv`` a minute before that check read
+the file, so it compared release_6's figures with themselves. Against
+release_4's record the wire length (419,396 against 400,666 um, 4.7% more)
+would have failed, and a new layout renews the record with ``--record``.
+The record of release_6 is commit a650840, and the ``--release``
+run, started after that commit, compared against it and passed::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rtl          6 of 6 items passed, 1249 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS blaj_bsa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The worst paths in the sign-off report::
+
+   slack setup/func/SS   0.011394 ns, u_pv/step_keep[6]$_DFF_P_/QN to u_pv/lane_terms[184]$_DFF_P_/D
+   slack hold/func/SS    0.008327 ns, u_score/tag5_word[2]$_DFF_P_/QN to u_score/sc_index[0]$_SDFF_PP0_/D
+   slack setup/func/TT   0.25067 ns, m_axis_tready to u_out/m_axis_tdata[20]$_DFFE_PP_/D
+   slack hold/func/FF    0.012428 ns, u_sched/u_mask/remain[2]$_SDFFE_PP0P_/QN to u_softmax/buffers[1].entries[2].value[6]$_DFF_P_/SI
+   clocks port_skew/func/SS/clk 0.02906 ns (at most 0.0588), 0 of 356 port registers over
+   electrical slew/func/SS 0 pins over; worst u_sched/_2024_/B1 0.2627 ns (at most 0.32)
+
+Slack at the memory macros' pins (``make memory_slack``, the kit's view with
+the corner derates, extracted)::
+
+   memory_slack func SS
+   setup at macro inputs         251.3 ps  u_kbank0/u_macro/ce_in
+   hold at macro inputs           34.8 ps  u_acc/g_macro.u_macro/raddr_in[5]
+   setup from macro outputs      402.8 ps  u_score/qhalf[1].qword[2].data[33]$_DFF_P_/D
+   hold from macro outputs        37.8 ps  u_score/key_word0[127]$_DFF_P_/D
+   memory_slack func FF
+   setup at macro inputs         643.9 ps  u_qbuf0/g_macro.u_macro/wdata_in[1]
+   hold at macro inputs           13.7 ps  u_qbuf1/g_macro.u_macro/raddr_in[6]
+   setup from macro outputs      714.8 ps  u_score/qhalf[1].qword[2].data[33]$_DFF_P_/D
+   hold from macro outputs        42.7 ps  u_score/key_word0[127]$_DFF_P_/D
+
+The shift mode gives the same hold figures, and its setup at the macros is
+9,075 ps and more.
+
+All eight own checks of that ``make signoff`` passed (shortened where
+marked)::
+
+   PASS power: idle 2.585 mW (14.3%, limit 15%), quarter 6.169 mW (34.1%, limit 40%), sustained 18.075 mW; TT, standard cells, final.odb, parasitics from final_tt.spef, propagated clocks
+   PASS latency: 12 cycles for every row (bound 14); workload 384 rows at 12; late 96 rows at 12; RTL
+   PASS slvt: 13737 of 82658 cells SLVT (16.62%, limit 25%), 301616 taps, fill and macros aside; final.odb
+   PASS scan_shift: every chain shifts 96 bits at its length and polarity; chains (index=flops) 0=1259 1=1259 2=1259 3=1259 4=1259 5=1259 6=1256 7=55; final.v, Icarus, 156 s
+   PASS xcheck: unknown control outputs in 0 checks; 4822 clk and 564 pclk cycles checked, 768 west beats, 1024 east beats (64 rows) of 1024; RTL, Icarus, 132 s
+   PASS view_check: lef: 300 of 300 ports on their planned edges ... ss: 3148 latest and 3148 earliest arcs ...; largest difference latest setup 0.55, hold 0.56, clock-to-output 0.43 ps ... ff: ... latest setup 0.29, hold 0.28, clock-to-output 0.44 ps ...
+   PASS clock_insertion: ss: ... clk registers 8810 436/480/517, clk macros 7 266/403/453, clk skew 251 ... ff: ... clk registers 8810 229/258/281, clk macros 7 146/215/245, clk skew 135 ...
+   PASS memory_views: 76 figures at SS and FF, scaled views against the kit's view with corner derates, largest difference 0.03 ps (tolerance 0.1 ps)
+
+The clock insertion shows one macro far ahead of the others: ``u_kbank0``
+is clocked at 266.3 ps at SS, against 379.0 to 453.3 ps for the other six
+(379.0 ps for ``u_kbank1``). The tree stage hangs each macro's buffer on the
+nearest leaf net outside the plain registers' branch, and for ``u_kbank0``
+that was ``clknet_4_4_0_clk`` (``u_kbank1`` is on ``clknet_4_5_0_clk``, and
+in release_5 both were). Its read data reach ``u_score``'s key registers
+early, so that hold at those registers takes buffers (four on
+``rd_out[48]``, to ``u_score/key_word0[48]``). Sign-off and the macro-pin
+slack pass with it. How many hold buffers it costs has not been counted.
+
+Before and after, against release_4 (every slack that a path through a
+macro sets is an estimate in both columns):
+
+Generated by scripts/signoff_table.py from the sign-off report of release_6 and, for release_4, its column in runs/release.rst.
+
+==================================  =========  =========
+figure                              release_4  release_6
+==================================  =========  =========
+setup slack, func, SS (ps)          31.99      11.39
+hold slack, func, SS (ps)           4.86       8.33
+setup slack, func, TT (ps)          220.22     250.67
+hold slack, func, TT (ps)           7.64       12.78
+setup slack, func, FF (ps)          297.97     324.45
+hold slack, func, FF (ps)           7.81       12.43
+setup slack, shift, SS (ps)         587.29     494.01
+hold slack, shift, SS (ps)          4.86       8.33
+setup slack, shift, TT (ps)         768.76     721.33
+hold slack, shift, TT (ps)          7.64       12.78
+setup slack, shift, FF (ps)         864.04     849.79
+hold slack, shift, FF (ps)          7.81       12.43
+worst slew, SS (% of limit)         77.47      82.09
+worst capacitance, SS (% of limit)  50.04      55.38
+worst slew, TT (% of limit)         65.06      63.38
+worst capacitance, TT (% of limit)  52.34      57.20
+worst slew, FF (% of limit)         67.25      65.94
+worst capacitance, FF (% of limit)  55.82      60.07
+power_mw                            57.83      58.02
+clock_power_mw                      4.16       4.23
+sequential_power_mw                 4.79       4.78
+combinational_power_mw              9.43       9.54
+macro_power_mw                      39.45      39.46
+leakage_power_mw                    1.11       1.10
+ir_drop_pct                         1.15       1.14
+die_area_um2                        29,147     29,147
+placed_cells                        81,635     82,658
+cell_area_um2                       10,689     10,767
+utilisation_pct                     62.50      62.78
+wire_length_um                      400,666    419,396
+vias                                719,446    736,100
+clock skew (ps)                     68.90      80.35
+port skew (ps)                      38.53      42.79
+clock-pin slew (ps)                 32.69      33.48
+clock latency, clk, SS (ps)         513.37     511.99
 ==================================  =========  =========

@@ -51,3 +51,7 @@ placement_8,2450844,detailed placement (run release_5; memory macros timed by co
 global_route_8,2450844,global route (run release_5; hold margin 25 ps; 9107 hold buffers),0.0156,0.000,0.0250,0,,,
 route_8,2450844,detailed route (run release_5; 7 passes; extracted in the ECO stage; no swap needed),0.0205,0.000,0.0102,0,0,,
 signoff_release5,360d230,sign-off of the final database (layout from 2450844; SIGNOFF FAIL: rtl and record),0.007987,,0.010239,,0,10753.5,82391
+placement_9,b811c7c,detailed placement (run release_6; write mask from one register),0.0568,0.000,,,,9294.7,66186
+global_route_9,b811c7c,global route (run release_6; SDC read after parasitics; hold margin 25 ps),0.0216,0.000,0.0250,0,,,
+route_9,b811c7c,detailed route (run release_6; 7 passes; extracted in the ECO stage; one setup miss that two swaps met at +11.4 ps),-0.0133,-0.0133,0.0083,0,0,,
+signoff_release6,b811c7c,sign-off of the final database (release 1.0.2; SIGNOFF PASS with --release and --record),0.011394,,0.008327,,0,10767.3,82658
