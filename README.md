@@ -25,8 +25,9 @@ wrote `runs/signoff.csv` (commit a650840), and the `--release` run against
 that record passed. The `--record` run was started beside the first
 sign-off run and renewed the record before that run's `record` check read
 it, so that check compared release_6 with itself and not with release_4;
-against release_4 the wire length (4.7% longer) would have failed it. runs/release.rst has the record of release_6 with its
-before-and-after table against release_4.
+against release_4 the wire length (4.7% longer) would have failed it.
+runs/release.rst has the record of release_6 with its before-and-after
+table against release_4.
 
 | release | build commit | records commit | run | verdict |
 |---|---|---|---|---|
